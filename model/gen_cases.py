@@ -189,6 +189,11 @@ def directed():
     stream.both_sides(distillate[4], [(26001, 100)] * 4)
     stream.define(9, [leg(crude[5], False, 2, 100), leg(distillate[4], True, 1, 42)], 5, 100)
 
+    # late start on one leg, one lot a level on the other, all four levels at 260 on the bid
+    stream.both_sides(gasoline[4], [(25400, 3), (25401, 3), (25402, 3), (25500, 1000)])
+    stream.both_sides(gasoline[5], [(25000 - k, 5) for k in range(4)])
+    stream.define(24, [leg(gasoline[4], False, 2, 2), leg(gasoline[5], True, 1, 1)], 5, 100)
+
     # empty level 1 ends the first leg, whose 4 contracts give one lot of 3
     stream.both_sides(brent[1], [(8000, 4), (8001, 0), (8002, 5), (8003, 0)])
     stream.both_sides(brent[2], [(7900, 10)])
