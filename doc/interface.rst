@@ -181,7 +181,9 @@ Address bits above the listed width must be zero. A write to a read-only
 target, an access to target 6 to 15 or an address out of range changes
 nothing, is counted as a bad configuration access, and a read of it returns
 data 0 with the error bit set. A write to the trigger table takes effect for
-every book update after it in the stream.
+every book update after it in the stream. Because pricing reads both sides of
+each leg, a spread is kept current only if the trigger entries of both sides of
+each of its legs' instruments list it.
 
 Entries
 ~~~~~~~
@@ -218,7 +220,7 @@ Entries
    * - 2 ``[23:8]``
      - tick divisor D, unsigned, the spread tick in base units
    * - 2 ``[63:24]``
-     - 0
+     - unused: stored and read back as written, ignored by pricing
    * - 3 ``[50:0]``
      - reciprocal, floor(2^50 / D), or 0 when D is 0 (formed at commit)
    * - 3 ``[62:51]``
@@ -272,7 +274,8 @@ definition table entry of s in one cycle, with word 3 formed from them, and
 then sets spread s pending. The staging words keep their values, so several
 spreads can be committed from one staging with small changes. A spread is
 priceable when at least one leg is valid, every valid leg has a ratio of at
-least 1, M is at least 1 and D is at least 1. A commit of a definition that
+least 1, M is at least 1 and D is at least 1. A valid leg of weight 0 is
+allowed and adds nothing to the sum. A commit of a definition that
 is not priceable is accepted, counted in the status register, and prices the
 spread as having no levels.
 
@@ -288,7 +291,7 @@ Status registers
      - Field (counters saturate at all ones and clear only on ``rst_n``)
    * - 0
      - ``[15:0]``
-     - definition commits
+     - definition commits, priceable or not
    * - 0
      - ``[31:16]``
      - commits of definitions that are not priceable
@@ -433,7 +436,7 @@ Scheduling and ordering
 
 A 64-bit pending vector holds the spreads waiting to be priced. The
 scheduler dispatches the first pending spread at or after the one following
-the last dispatched spread, wrapping at 63. Dispatch clears its pending bit.
+the last dispatched spread, wrapping at 63. After a reset the search starts at spread 0. Dispatch clears its pending bit.
 A set and a clear of the same bit in one cycle leave it set.
 
 Where requests meet on one resource the outcome is fixed as follows.
