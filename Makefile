@@ -1,0 +1,103 @@
+# Seamount-IPE build: synthesis, equivalence, the layout stages of flow/flow.mk, testbench and sign-off
+
+SHELL := /bin/bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# 1149 for the 870 MHz revision, 1111 for 900 MHz
+CLK_PERIOD_PS ?= 1149
+export CLK_PERIOD_PS
+
+include tools/tools.mk
+-include flow/flow.mk
+
+RTL_FILES := $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/files.f)
+SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG = signoff/seamount.toml
+
+# The netlist that equivalence proves: the last one of the CI flow, else the synthesized one.
+EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),build/synth/seamount.v)
+EARLY_LAYOUT ?= $(FLOW_CI_DEF)
+
+.PHONY: synth eqcheck bench signoff ci clean FORCE
+
+# Stamps hold a hash of a stage's inputs and settings and are rewritten only when it changes,
+# so a stage reruns on a change of content and not on a touched file.
+# $(call content_stamp,FILES,SETTINGS)
+content_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(call copy_if_changed,FROM,TO)
+copy_if_changed = if ! cmp -s $(1) $(2); then cp $(1) $(2); fi
+
+# synthesis
+synth: build/synth/seamount.v build/synth/cell_counts.txt
+
+build/synth/inputs.sha256: FORCE
+	@$(call content_stamp,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(CLK_PERIOD_PS))
+
+build/synth/run/seamount.v: build/synth/inputs.sha256
+	rm -rf build/synth/run && mkdir -p build/synth/run
+	$(call synth_run,build/synth/run)
+
+# A netlist equal to the last one keeps its date, so the layout does not rerun.
+build/synth/seamount.v: build/synth/run/seamount.v
+	$(call copy_if_changed,$<,$@)
+
+build/synth/cell_counts.txt: build/synth/seamount.v flow/cell_counts.py
+	@python3 flow/cell_counts.py $< $(addprefix --lib ,$(SLOW_LIBS)) > $@
+	@cat $@
+
+# equivalence of the last netlist of the CI flow with the RTL
+eqcheck: build/eq/pass
+
+build/eq/inputs.sha256: FORCE
+	@$(call content_stamp,$(EQ_NETLIST) rtl/files.f $(RTL_FILES) tools/eqcheck.sh tools/drop_outputs.py,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v
+	rm -f $@
+	$(call equiv_run,$(EQ_NETLIST),build/synth/run/stages,build/eq)
+	touch $@
+
+# testbench
+bench:
+	bash tb/run.sh
+
+# sign-off of everything that the flow has built
+signoff: $(FLOW_SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# CI: each step is timed and all are run, and the target fails if any step failed
+CI_STEPS = ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+
+ci:
+	@mkdir -p build/ci; : > build/ci/steps.txt; failed=0; passed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-14s %s %5d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a build/ci/steps.txt; \
+	done; \
+	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/ci/signoff
+
+ci-flow:
+	$(if $(FLOW_CI_TARGET),$(MAKE) --no-print-directory $(FLOW_CI_TARGET),@echo "flow/flow.mk names no CI target"; exit 1)
+
+ci-eqcheck: eqcheck
+
+ci-early:
+	$(if $(EARLY_LAYOUT),signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) -j $(THREADS) --out build/ci/early,@echo "flow/flow.mk names no placed DEF"; exit 1)
+
+ci-floorplan:
+	$(if $(FLOW_CHECK_TARGET),$(MAKE) --no-print-directory $(FLOW_CHECK_TARGET),@echo "flow/flow.mk names no floorplan check"; exit 1)
+
+clean:
+	rm -rf build/synth build/eq build/ci build/signoff $(FLOW_BUILD_DIRS)
+
+FORCE:

@@ -1,0 +1,57 @@
+# Sign-off of seamount, flat in ASAP7: the 870 MHz base revision
+include = "signoff/seamount.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/seamount.v"
+def = "build/flow/placed.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/seamount_func.sdc"]
+vars = { CLK_PERIOD_PS = "1149" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seamount_shift.sdc"]
+
+# SRAM macros; the kit ships empty stubs for the two fakeram7 memories
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+stages = 3
+reason = "core reset pin, asynchronous to clk, reaches only its three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "host reset pin, asynchronous to host_clk, reaches only its three-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are scan cells whose scan input follows the chain, so the reset paths are not used"
