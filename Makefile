@@ -9,6 +9,13 @@ SHELL := /bin/bash
 CLK_PERIOD_PS ?= 1149
 export CLK_PERIOD_PS
 
+# flow/flow.mk holds the layout stages and names, for the targets below:
+#   FLOW_CI_TARGET       the CI run through global placement, with its checks
+#   FLOW_CI_NETLIST      the last netlist of that run, for equivalence
+#   FLOW_CI_DEF          its placed DEF, for the early sign-off run
+#   FLOW_CHECK_TARGET    the floorplan and scan check of the placed design
+#   FLOW_SIGNOFF_INPUTS  the files that a full sign-off run reads
+#   FLOW_BUILD_DIRS      its build folders, for clean
 include tools/tools.mk
 -include flow/flow.mk
 
