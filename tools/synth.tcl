@@ -72,6 +72,12 @@ write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
-report_checks -path_count 200 -format end > $out/endpoints.rpt
+report_checks -path_count 50000 -format end > $out/endpoints.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_self_check > $out/self_check.rpt
+
+# the same netlist against the 900 MHz period, as the timing ECO will meet it
+set ::env(CLK_PERIOD_PS) [setting SYNTH_ECO_PERIOD_PS 1111]
+read_sdc -read_dir /opt/signoff $sdc
+report_results > $out/results_eco.rpt
+report_checks -path_count 50000 -format end > $out/endpoints_eco.rpt
