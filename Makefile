@@ -38,7 +38,7 @@ content_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
 copy_if_changed = if ! cmp -s $(1) $(2); then cp $(1) $(2); fi
 
 # synthesis
-synth: build/synth/seamount.v build/synth/cell_counts.txt
+synth: build/synth/seamount.v build/synth/cell_counts.txt build/synth/units.txt
 
 build/synth/inputs.sha256: FORCE
 	@$(call content_stamp,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(CLK_PERIOD_PS))
@@ -55,13 +55,17 @@ build/synth/cell_counts.txt: build/synth/seamount.v flow/cell_counts.py
 	@python3 flow/cell_counts.py $< $(addprefix --lib ,$(SLOW_LIBS)) > $@
 	@cat $@
 
+build/synth/units.txt: build/synth/run/seamount.v tools/synth_units.py
+	@python3 tools/synth_units.py build/synth/run/endpoints.rpt build/synth/run/endpoints_eco.rpt > $@
+	@head -25 $@
+
 # equivalence of the last netlist of the CI flow with the RTL
 eqcheck: build/eq/pass
 
 build/eq/inputs.sha256: FORCE
 	@$(call content_stamp,$(EQ_NETLIST) rtl/files.f $(RTL_FILES) tools/eqcheck.sh tools/drop_outputs.py,$(EQUIV_VERSION) $(SYNTH_VERSION))
 
-build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v
+build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v $(EQ_NETLIST)
 	rm -f $@
 	$(call equiv_run,$(EQ_NETLIST),build/synth/run/stages,build/eq)
 	touch $@
