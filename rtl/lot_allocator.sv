@@ -1,10 +1,9 @@
 // Allocator of a pricing lane: the four walk steps of one job, one step per cycle.
-// We keep the lots already taken rather than a remaining count per leg. The level file holds
-// cumulative lot counts, which stop growing at the leg's first empty level, so a leg's current
-// level is its first level whose count exceeds taken, and its remaining count is that count less
-// taken. A step takes the smallest current count over the valid legs as the new taken. That
-// subtracts the minimum from every leg, moves legs that reach zero on, skips levels that add no
-// lot and ends the walk at an empty level, all through one compare per level.
+// We keep the lots taken so far instead of a remaining count per leg. The level file holds
+// cumulative lot counts, which stop growing at a leg's first empty level, so a leg's current
+// level is its first level whose count exceeds taken. Each step takes the smallest such count
+// over the valid legs as the new taken, which subtracts the minimum from every leg, moves
+// exhausted legs on, skips levels that add no lot and ends the walk at an empty level.
 module lot_allocator (
   input  logic         clk,
   input  logic         rst,

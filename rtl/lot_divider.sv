@@ -1,9 +1,8 @@
 // Lot-count divider: floor(dividend / divisor) for a 26-bit dividend and a 16-bit divisor.
-// It is a restoring radix-4 divider of 13 rows. Each row compares the shifted remainder with
-// one, two and three times the divisor at once and keeps the largest multiple that fits. Rows are
-// grouped into stages by CUTS, a register following every row whose bit is set. The last stage
-// has no register, so the caller registers the quotient. Each stage takes its divisor from its
-// own slice of the divisor ports, because one pipeline can hold levels of two jobs.
+// It has 13 restoring radix-4 rows, each comparing the shifted remainder with one, two and three
+// times the divisor at once and keeping the largest multiple that fits. A register follows every
+// row whose CUTS bit is set, and the caller registers the quotient after the last row. Each stage
+// takes its own divisor slice, because one pipeline can hold levels of two jobs.
 module lot_divider #(
   parameter int STAGES = 4,
   parameter logic [12:0] CUTS = 13'b0_0010_0100_1000

@@ -1,9 +1,9 @@
 // Exact rounding of an implied sum to spread ticks, in two stages.
-// The first stage estimates floor(sum / divisor) as sum times the reciprocal floor(2^50 / divisor)
-// shifted down by 50, the second forms the remainder of that estimate, corrects it by one, rounds
-// up for the ask where the remainder is not zero, and saturates to signed 32 bits. The estimate
-// drops partial product bits below 2^43, which adds less than 0.4 to the error of the reciprocal
-// (below 0.5 for sums under 2^49), so the estimate is always within one of the floor.
+// The first stage estimates floor(sum / divisor) on the signed sum as sum times the reciprocal
+// floor(2^50 / divisor) shifted down by 50. It drops partial product bits below 2^43, which adds
+// less than 0.4 to the reciprocal's own error of less than 0.5, so the estimate lies within one
+// of the floor. The second stage corrects it from its remainder, rounds up for the ask where the
+// remainder is not zero, and saturates to signed 32 bits.
 module price_rounder (
   input  logic        clk,
   input  logic        rst,
