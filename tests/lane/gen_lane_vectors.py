@@ -18,6 +18,9 @@ from seamount_model import (  # noqa: E402
 # cycles from a job's last level to its level-0 result
 LATENCY = 7
 
+# leading jobs that come every 4 cycles without a break
+BACKLOG_JOBS = 256
+
 LEGS = 4
 LEVELS = 4
 QTY_MAX = (1 << 24) - 1
@@ -303,6 +306,7 @@ def build(seed, job_count):
     previous_start = None
     previous = None
     coverage = collections.Counter()
+    run_length = 0
 
     styles = ["random"] * 8 + ["crack"] * 3 + ["sublot", "late", "late", "empty", "empty",
                                                  "saturate", "large", "unpriceable",
@@ -322,10 +326,18 @@ def build(seed, job_count):
         start = cycle
         if previous_end is not None:
             start = max(start, previous_end + 1, previous_start + 4)
-        start += rng.choice([0] * 10 + [1, 2, 3, 7])
+        # the first jobs run back to back, one every 4 cycles, as under a backlog
+        backlog = index < BACKLOG_JOBS
+        if not backlog:
+            start += rng.choice([0] * 10 + [1, 2, 3, 7])
 
         if previous_start is not None and start == previous_start + 4:
             coverage["pulses 4 cycles after the previous"] += 1
+            run_length += 1
+            coverage["longest run of pulses 4 cycles apart"] = max(
+                coverage["longest run of pulses 4 cycles apart"], run_length)
+        else:
+            run_length = 0
         if previous_end is not None and start == previous_end + 1:
             coverage["pulses in the cycle after the previous last level"] += 1
         tally(coverage, definition, ladder, side)
@@ -336,7 +348,9 @@ def build(seed, job_count):
         valid_slots = [j for j in range(LEGS) if definition.legs[j].valid]
         has_levels = definition.priceable and valid_slots
         if has_levels:
-            timing = rng.choice(["back_to_back"] * 3 + ["rounds", "gaps", "gaps"])
+            timing = "back_to_back"
+            if not backlog:
+                timing = rng.choice(["back_to_back"] * 3 + ["rounds", "gaps", "gaps"])
             times = arrival_times(rng, valid_slots, start, timing)
             coverage[f"level timing {timing}"] += 1
             if min(times[slot][0] for slot in valid_slots) == start:
