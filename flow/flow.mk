@@ -1,0 +1,109 @@
+# Layout stages of seamount, from the floorplan through detailed placement
+#
+# Included by the root Makefile, after tools/tools.mk. Each stage saves a database and
+# reruns only when its own scripts, its settings or an earlier stage have changed.
+
+FLOW_NETLIST ?= build/synth/seamount.v
+FLOW_DIR ?= build/flow
+FLOW_SDC ?= constraints/seamount_func.sdc
+FLOW_UTILIZATION ?= 0.53
+FLOW_ASPECT ?= 1.6
+FLOW_PLACE_DENSITY ?= 0.60
+FLOW_SEED ?= 1
+
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+FLOW_LIBS = $(SLOW_LIBS)
+FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(FLOW_SDC) constraints/seamount_common.sdc
+
+# names for the root Makefile
+FLOW_CI_TARGET = flow-ci
+FLOW_CI_NETLIST = $(FLOW_DIR)/3_scan_stitch.v
+FLOW_CI_DEF = $(FLOW_DIR)/3_scan_stitch.def
+FLOW_CHECK_TARGET = flow-check
+FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/placed.def
+FLOW_BUILD_DIRS = $(FLOW_DIR)
+
+export FLOW_LEFS FLOW_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS
+
+# $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
+flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
+	$(4) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
+	FLOW_PLAN=$(FLOW_DIR)/floorplan_plan.tcl \
+	$(PNR) $(PNR_FLAGS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
+	|| { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log; exit 1; }
+
+.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities
+
+flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/placed.def
+
+# stage settings, hashed so that a changed value reruns its stage
+$(FLOW_DIR)/floorplan.settings: FORCE
+	@$(call content_stamp,flow/floorplan.py flow/lefdef.py,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_LEFS))
+$(FLOW_DIR)/place.settings: FORCE
+	@$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON),$(FLOW_PLACE_DENSITY) $(FLOW_SEED) $(FLOW_LIBS) $(CLK_PERIOD_PS))
+
+# floorplan
+$(FLOW_DIR)/floorplan_plan.tcl: $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.settings
+	python3 flow/floorplan.py $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) \
+	    --tcl $@ --json $(FLOW_DIR)/floorplan_plan.json | tee $(FLOW_DIR)/floorplan_plan.txt
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl flow/power_grid.tcl \
+		flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call flow_stage,flow/floorplan.tcl,,$@)
+
+# global placement, then the scan chains by location
+$(FLOW_DIR)/2_global_place.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/place.settings
+	$(call flow_stage,flow/global_place.tcl,$<,$@)
+
+$(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call flow_stage,flow/scan_stitch.tcl,$<,$@)
+$(FLOW_DIR)/3_scan_stitch.v $(FLOW_DIR)/3_scan_stitch.def: $(FLOW_DIR)/3_scan_stitch.odb
+
+# repair and detailed placement
+$(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/3_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call flow_stage,flow/detail_place.tcl,$<,$@)
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/4_detail_place.odb flow/write_def.tcl
+	$(call flow_stage,flow/write_def.tcl,$<,$@)
+
+# picture of the placed design, drawn by OpenROAD from the DEF
+flow-picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	FLOW_IN=$< FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	test -s $@
+
+# region densities after the first placement
+flow-densities: $(FLOW_DIR)/region_density.txt
+$(FLOW_DIR)/region_density.txt: $(FLOW_DIR)/3_scan_stitch.def $(FLOW_DIR)/floorplan_plan.tcl flow/region_density.py flow/lefdef.py
+	python3 flow/region_density.py $< --plan $(FLOW_DIR)/floorplan_plan.json $(addprefix --lef ,$(FLOW_LEFS)) | tee $@
+
+# CI: through global placement and the scan chains, failing on any open constraint,
+# an illegal macro or an unjoined supply
+FLOW_MODES = func shift
+flow-ci: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/ci_checks_$(mode).txt)
+
+$(FLOW_DIR)/ci_checks_%.txt: $(FLOW_DIR)/3_scan_stitch.odb flow/ci_checks.tcl $(FLOW_COMMON) constraints/seamount_%.sdc
+	rm -f $@
+	$(call flow_stage,flow/ci_checks.tcl,$<,$@,FLOW_CHECK_SDC=constraints/seamount_$*.sdc)
+	cat $@
+
+# floorplan and scan targets of the placed design
+FLOW_CHECK = python3 flow/check_floorplan.py --plan $(FLOW_DIR)/floorplan_plan.json \
+	$(addprefix --lef ,$(FLOW_LEFS)) --settings flow/setup.tcl
+
+flow-check: $(FLOW_DIR)/placed_check.txt
+
+$(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def flow/check_floorplan.py flow/lefdef.py
+	$(FLOW_CHECK) $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
