@@ -11,7 +11,9 @@ equiv=${EQUIV:-eqcheck}
 threads=${EQUIV_THREADS:-4}
 libs=${EQUIV_LIBS:?the slow-corner Liberty files}
 
-for input in "$netlist" "$stages" rtl/files.f; do
+file_list=${RTL_FILES:-rtl/files.f}
+
+for input in "$netlist" "$stages" "$file_list"; do
     [[ -e $input ]] || { echo "eqcheck: missing $input" >&2; exit 1; }
 done
 
@@ -27,7 +29,7 @@ for lib in $libs; do
     lib_flags+=(--lib "$lib")
     lib_list+=("'$lib'")
 done
-mapfile -t sources < <(grep -v -E '^[[:space:]]*(#|//|$)' rtl/files.f)
+mapfile -t sources < <(grep -v -E '^[[:space:]]*(#|//|$)' "$file_list")
 
 # reference from the RTL, and a copy of the netlist, both without the scan outputs
 # that the layout stitches and the RTL ties low
