@@ -238,7 +238,7 @@ def main():
         {"ports": named(r"quote_"), "edge": "right",
          "range": [margin + middle_bottom + halo, margin + middle_top - halo]},
         {"ports": named(r"host_"), "edge": "top",
-         "range": [margin + row_end + halo, margin + book_x - halo]},
+         "range": [margin + (row_end + book_x) / 2, margin + book_x - halo]},
         {"ports": named(r"(clk|rst_n)$"), "edge": "bottom",
          "range": [margin + clock_channel[0] + halo, margin + clock_channel[2] - halo]},
         {"ports": named(r"scan_"), "edge": "bottom",
