@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan plan JSON")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True, help="flow settings that name the routing layers")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist that the outline was sized from")
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.6)
     args = parser.parse_args()
@@ -89,14 +90,26 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     if not 0.9 * args.aspect <= core_width / core_height <= 1.1 * args.aspect:
         misses.append(f"core aspect {core_width / core_height:.2f} is not about {args.aspect}")
-    if abs(plan["utilization"] - args.utilization) > 0.01:
-        misses.append(f"netlist fills {plan['utilization']:.1%} of the core, not {args.utilization:.0%}")
+    netlist_area = 0.0
+    instances, _ = lefdef.read_netlist(args.netlist)
+    for instance in instances.values():
+        found = re.match(r"DFFHQNx(\d)_(\w+)", instance.master)
+        master = f"SDFHx{found.group(1)}_{found.group(2)}" if found else instance.master
+        netlist_area += masters[master].area
+    rows = design.rows
+    row_box = (min(x for x, _, _, _ in rows), min(y for _, y, _, _ in rows),
+               max(x + count * step for x, _, count, step in rows), max(y for _, y, _, _ in rows) + 0.27)
+    if any(abs(a - b) > TOLERANCE for a, b in zip(row_box, core)):
+        misses.append(f"rows span {row_box}, not the plan's core {core}")
+    netlist_utilization = netlist_area / ((row_box[2] - row_box[0]) * (row_box[3] - row_box[1]))
+    if abs(netlist_utilization - args.utilization) > 0.01:
+        misses.append(f"the netlist with scan flops fills {netlist_utilization:.1%} of the core, not {args.utilization:.0%}")
     if not on_grid(core_width, 0.054) or not on_grid(core_height, 0.27):
         misses.append(f"core {core_width:.3f} x {core_height:.3f} is not in whole sites and rows")
     placed_area = sum(masters[c.master].area for c in cells) + sum(masters[c.master].area for c in macros)
     checks.add("outline", misses,
                f"die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um "
-               f"({core_width * core_height:.0f} um2), netlist {plan['utilization']:.1%}, "
+               f"({core_width * core_height:.0f} um2), netlist {netlist_utilization:.1%}, "
                f"placed {placed_area / (core_width * core_height):.1%} with taps and repair")
 
     # macros: count, orientation, grid, flush edges and halos

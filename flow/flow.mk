@@ -99,7 +99,7 @@ $(FLOW_DIR)/ci_checks_%.txt: $(FLOW_DIR)/3_scan_stitch.odb flow/ci_checks.tcl $(
 
 # floorplan and scan targets of the placed design
 FLOW_CHECK = python3 flow/check_floorplan.py --plan $(FLOW_DIR)/floorplan_plan.json \
-	$(addprefix --lef ,$(FLOW_LEFS)) --settings flow/setup.tcl
+	$(addprefix --lef ,$(FLOW_LEFS)) --settings flow/setup.tcl --netlist $(FLOW_NETLIST)
 
 flow-check: $(FLOW_DIR)/placed_check.txt
 
