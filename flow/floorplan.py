@@ -178,6 +178,8 @@ def main():
 
     middle_bottom = bank.height
     middle_top = height - bank.height
+    if middle_top - middle_bottom < definition.height + 2 * halo:
+        sys.exit(f"floorplan: a core {height:.1f} um tall leaves no room for the definition table between the bank rows")
     macros = []
 
     def place(name, x, y, orient, role):
