@@ -65,8 +65,42 @@ global placement at a target density of 0.6, as printed by
 
 No region comes near the 64 to 90% that DR-10 found. The lanes' front ends in
 the middle band run at 51% and their back ends in the east region at 45 to
-46%, so the regions were not resized. The bank channels run at 40 to 53%,
-which leaves room for the hold cells on the SRAM inputs.
+46%, so the regions were not resized. The bank channels run at 40 to 53%.
+Their four pairs of banks have 592 SRAM inputs, and two hold buffers on each
+would take about 90 um2 of the 990 um2 still open there.
+
+Lane fences
+-----------
+
+The placer put most of the bid lane's registers in the west band, which had
+room, and the ask lane's in the south-east, instead of the plan's north and
+south halves of the middle band and east region. We tried fencing each lane
+to its half (an inclusive region with each lane's registers and the logic
+that feeds them, about 30,000 cells a lane). The placer kept every other cell
+out of the fences, so the quote FIFO and the configuration logic were pushed
+into the west band and the bank channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global placement
+     - Free placement
+     - Lanes fenced
+   * - West band density
+     - 40%
+     - 68%
+   * - Bank channel density
+     - 40 to 53%
+     - 63 to 65%
+   * - Routing estimate of the placer, top 1% of the bins
+     - 1.03 of its target
+     - 13.7 of its target
+   * - WNS at 1149 ps
+     - -892.6 ps
+     - -769.4 ps
+
+The fences gain 120 ps on paths that miss by far more than that, and they
+would not route, so the flow places without them.
 
 Placed timing
 -------------
