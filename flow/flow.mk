@@ -1,7 +1,4 @@
-# Layout stages of seamount, from the floorplan through detailed placement
-#
-# Included by the root Makefile, after tools/tools.mk. Each stage saves a database and
-# reruns only when its own scripts, its settings or an earlier stage have changed.
+# Layout stages from the floorplan through detailed placement, included after tools/tools.mk
 
 FLOW_NETLIST ?= build/synth/seamount.v
 FLOW_DIR ?= build/flow
@@ -103,7 +100,7 @@ FLOW_CHECK = python3 flow/check_floorplan.py --plan $(FLOW_DIR)/floorplan_plan.j
 
 flow-check: $(FLOW_DIR)/placed_check.txt
 
-$(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def flow/check_floorplan.py flow/lefdef.py
+$(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_plan.tcl flow/check_floorplan.py flow/lefdef.py
 	$(FLOW_CHECK) $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
