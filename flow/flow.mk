@@ -5,7 +5,7 @@ FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/seamount_func.sdc
 FLOW_UTILIZATION ?= 0.53
 FLOW_ASPECT ?= 1.6
-FLOW_PLACE_DENSITY ?= 0.60
+FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
 
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -1,12 +1,8 @@
-# Picture of the placed design: cells, macros, M4 pins and the M7 supply straps
+# Picture of the placed design: macros, cells and pins, with the supply nets left out
 
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
 }
 read_def $::env(FLOW_IN)
 
-set hidden {}
-foreach layer {M1 M2 M3 M5 M6} {
-    lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -width 1600 {*}$hidden $::env(FLOW_OUT)
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUT)
