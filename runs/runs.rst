@@ -20,3 +20,11 @@ Runs
      - 0.099 (global placement)
      - not run
      - core 42,994 um2, cells 14,694 um2
+   * - `Placement density <placement_density.rst>`_, 0.70
+     - detailed placement
+     - -43.8 ps at 1149 ps, -81.8 ps at 1111 ps
+     - -1,725 ps at 1149 ps
+     - not run
+     - 0.099 (global placement)
+     - not run
+     - core 42,639 um2, cells 14,333 um2
