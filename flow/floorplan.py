@@ -280,10 +280,6 @@ def main():
         for macro in plan["macros"]:
             tcl.write(f"    {{{macro['name']} {macro['x']:g} {macro['y']:g} {macro['orient']}}}\n")
         tcl.write("}\n\n")
-        tcl.write("set regions {\n")
-        for name, box in plan["regions"].items():
-            tcl.write(f"    {name} {{{' '.join(f'{v:g}' for v in box)}}}\n")
-        tcl.write("}\n\n")
         tcl.write("set pin_groups {\n")
         for group in pins:
             names = " ".join(group["ports"])
