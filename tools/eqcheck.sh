@@ -59,7 +59,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
