@@ -1,0 +1,83 @@
+// Spread scheduler.
+// A 64-bit pending vector collects the spreads that trigger entries and
+// definition commits set. The trigger entry read in the cycle before is ORed in
+// ahead of the pick, so an update can be dispatched in the cycle its entry
+// arrives. The pick is round-robin from the spread after the last dispatch,
+// and a set that meets the clear of the same bit leaves it set.
+module spread_scheduler (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        trigger_valid,
+  input  logic [63:0] trigger_spreads,
+  input  logic        commit_valid,
+  input  logic [5:0]  commit_spread,
+
+  input  logic        engine_ready,
+  input  logic        credit_ok,
+  input  logic        definition_busy,
+
+  output logic        dispatch,
+  output logic [5:0]  dispatch_spread
+);
+
+  logic [63:0] pending;
+  logic [63:0] after_last;
+  logic [63:0] candidates;
+  logic [63:0] set_bits;
+  logic [63:0] clear_bits;
+
+  assign candidates = pending | (trigger_valid ? trigger_spreads : 64'd0);
+
+  // Both halves of the round-robin pick run in parallel and the result is
+  // chosen at the end, to keep the trigger table output off a 64-bit mux.
+  logic [5:0] first_after;
+  logic [5:0] first_any;
+  logic       any_after;
+  logic       any;
+
+  first_set u_first_after (
+    .bits  (candidates & after_last),
+    .found (any_after),
+    .index (first_after)
+  );
+
+  first_set u_first_any (
+    .bits  (candidates),
+    .found (any),
+    .index (first_any)
+  );
+
+  assign dispatch = any & engine_ready & credit_ok & ~definition_busy;
+  assign dispatch_spread = any_after ? first_after : first_any;
+
+  // pending vector
+  always_comb begin
+    clear_bits = 64'd0;
+    if (dispatch) begin
+      clear_bits[dispatch_spread] = 1'b1;
+    end
+    set_bits = trigger_valid ? trigger_spreads : 64'd0;
+    if (commit_valid) begin
+      set_bits[commit_spread] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 64'd0;
+    end else begin
+      pending <= (pending & ~clear_bits) | set_bits;
+    end
+  end
+
+  // spreads after the last dispatch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_last <= {64{1'b1}};
+    end else if (dispatch) begin
+      after_last <= ~(64'd1 << dispatch_spread) & ~((64'd1 << dispatch_spread) - 64'd1);
+    end
+  end
+
+endmodule
