@@ -1,9 +1,9 @@
 // Spread scheduler.
 // A 64-bit pending vector collects the spreads that trigger entries and
-// definition commits set. The trigger entry read in the cycle before is ORed in
-// ahead of the pick, so an update can be dispatched in the cycle its entry
-// arrives. The pick is round-robin from the spread after the last dispatch,
-// and a set that meets the clear of the same bit leaves it set.
+// definition commits set. The pick is round-robin from the spread after the
+// last dispatch and works on the registered vector only, so a trigger entry
+// is picked in the cycle after it arrives. A set that meets the clear of the
+// same bit leaves it set.
 module spread_scheduler (
   input  logic        clk,
   input  logic        rst,
@@ -23,27 +23,23 @@ module spread_scheduler (
 
   logic [63:0] pending;
   logic [63:0] after_last;
-  logic [63:0] candidates;
   logic [63:0] set_bits;
   logic [63:0] clear_bits;
 
-  assign candidates = pending | (trigger_valid ? trigger_spreads : 64'd0);
-
-  // Both halves of the round-robin pick run in parallel and the result is
-  // chosen at the end, to keep the trigger table output off a 64-bit mux.
+  // both halves of the round-robin pick in parallel
   logic [5:0] first_after;
   logic [5:0] first_any;
   logic       any_after;
   logic       any;
 
   first_set u_first_after (
-    .bits  (candidates & after_last),
+    .bits  (pending & after_last),
     .found (any_after),
     .index (first_after)
   );
 
   first_set u_first_any (
-    .bits  (candidates),
+    .bits  (pending),
     .found (any),
     .index (first_any)
   );
