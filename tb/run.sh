@@ -1,22 +1,35 @@
 #!/bin/sh
 # Builds the testbench once with Verilator in build/tb/ and runs every bench run.
-# Usage: tb/run.sh [plusargs of one run ...]   (no arguments: all runs)
+# Usage: tb/run.sh [plusargs of one run]   (no arguments: every run of tb/runs.txt)
 set -u
 cd "$(dirname "$0")/.."
 out=build/tb
 mkdir -p "$out"
 
-# design files from design.json when it lists them, else rtl/files.f
+# design files from design.json, with any of rtl/files.f that it does not name yet, then the bench's own
 python3 - > "$out/files.f" <<'PY'
-import json, os
-files = []
+import json, os, sys
+
+def expand(list_file):
+    names = []
+    for line in open(list_file):
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
+        if line.startswith("-f "):
+            names += expand(line[3:].strip())
+        else:
+            names.append(line)
+    return names
+
+design = []
 if os.path.exists("design.json"):
-    files = json.load(open("design.json")).get("files") or []
-if not files:
-    files = [l.strip() for l in open("rtl/files.f") if l.strip() and not l.startswith("//")]
-bench = [l.strip() for l in open("tb/files.f") if l.strip() and not l.strip().startswith("-f rtl/files.f")]
+    design = json.load(open("design.json")).get("files") or []
+missing = [name for name in expand("rtl/files.f") if name not in design]
+if design and missing:
+    print("design.json does not name %d files of rtl/files.f; they are added" % len(missing), file=sys.stderr)
 seen = set()
-for name in files + bench:
+for name in design + missing + expand("tb/files.f"):
     if name not in seen:
         seen.add(name)
         print(name)
@@ -33,16 +46,14 @@ if [ $? -ne 0 ] || [ ! -x "$out/obj/seamount_tb" ]; then
 fi
 
 if [ $# -gt 0 ]; then
-  set -- "$*"
+  echo "$*" > "$out/runs.txt"
 else
-  set -- "+test=workload" "+test=cases" "+test=random +seed=1" "+test=random +seed=2" \
-         "+test=conflicts" "+test=config" "+test=core_reset" "+test=host_reset" \
-         "+test=xfer_resets" "+test=both_resets" "+test=snapshot"
+  cp tb/runs.txt "$out/runs.txt"
 fi
 
 failed=0
 total_start=$(date +%s.%N)
-for run in "$@"; do
+while read -r run; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$out/$(echo "$name" | tr '=,' '__').log"
   start=$(date +%s.%N)
@@ -59,6 +70,6 @@ for run in "$@"; do
     failed=$((failed + 1))
   fi
   grep '^FIGURE' "$log"
-done
+done < "$out/runs.txt"
 printf 'all runs: %.2f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
 [ $failed -eq 0 ]

@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of Seamount-IPE
 module seamount_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
   import seamount_tb_pkg::*;
   import seamount_tb_tests::*;
 

@@ -1,5 +1,7 @@
 // Ports of the implied pricer as the testbench drives and samples them
 interface seamount_tb_if;
+  timeunit 1ns;
+  timeprecision 1ps;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         host_clk = 1'b0;

@@ -1,5 +1,7 @@
 // Beat formats and pricing model of the testbench, written from the port specification
 package seamount_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   typedef struct packed {
     logic        exists;
@@ -304,6 +306,8 @@ package seamount_tb_pkg;
   localparam int HOST_TIMEOUT = 4000;
   // cycles the bench allows a read to form its response before it counts the packets sent ahead of it
   localparam int READ_ALLOWANCE = 12;
+  // cycles after a commit before the bench takes a quiet quote stream as idle
+  localparam int COMMIT_ALLOWANCE = 200;
   localparam real HOST_PERIOD_NS = 2.5;
 
   typedef enum int {READ_EXACT, READ_BOOK, READ_STATUS1, READ_LOOSE} read_kind_t;
@@ -392,6 +396,8 @@ package seamount_tb_pkg;
     longint       progress = 0;
     longint       last_activity = 0;
     longint       last_upd_cycle = 0;
+    longint       last_commit_cycle = -1000;
+    real          clock_check_start = 0.0;
     longint       upd_accepted = 0;
     longint       ladder_writes = 0;
     bit           upd_taken = 0;
@@ -420,6 +426,7 @@ package seamount_tb_pkg;
     bit           have_packet [64];
     logic [511:0] last_packet [64];
     longint       last_packet_end [64];
+    longint       last_packet_start [64];
     longint       last_packet_cycle = 0;
     bit           packet_log_on = 0;
     longint       log_first_cycle [$];
@@ -460,6 +467,7 @@ package seamount_tb_pkg;
         have_packet[s] = 0;
         last_packet[s] = empty_packet(s);
         last_packet_end[s] = 0;
+        last_packet_start[s] = 0;
         expect_on[s] = 0;
       end
       model_reset();
@@ -688,7 +696,10 @@ package seamount_tb_pkg;
         4'd1: apply_update(beat);
         4'd2: apply_write(beat);
         4'd3: apply_read(beat);
-        4'd4: apply_commit(int'(beat[123:118]));
+        4'd4: begin
+          last_commit_cycle = cycle;
+          apply_commit(int'(beat[123:118]));
+        end
         default: m_dropped = bump(m_dropped);
       endcase
     endfunction
@@ -800,6 +811,7 @@ package seamount_tb_pkg;
       have_packet[s] = 1;
       last_packet[s] = image;
       last_packet_end[s] = cycle;
+      last_packet_start[s] = packet_first_cycle;
       last_packet_cycle = cycle;
       history[s].push_back('{now_ns(), book_image(image)});
       if (packet_log_on) begin
@@ -917,6 +929,11 @@ package seamount_tb_pkg;
       cycle++;
       if (quote_ready)
         progress++;
+      if (cycle == 10)
+        clock_check_start = now_ns();
+      if (cycle == 110 && (now_ns() - clock_check_start < 99.0 * period_ns || now_ns() - clock_check_start > 101.0 * period_ns))
+        fail($sformatf("100 clk cycles took %0.3f ns, not %0.3f: the simulator's time precision is coarser than 1 ps",
+                       now_ns() - clock_check_start, 100.0 * period_ns));
 
       // reset and clear
       if (!rst_n) begin

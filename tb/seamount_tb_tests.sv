@@ -1,5 +1,7 @@
 // Stimulus and test runs of the testbench
 package seamount_tb_tests;
+  timeunit 1ns;
+  timeprecision 1ps;
   import seamount_tb_pkg::*;
 
   localparam int LANES = seamount_pkg::PRICING_LANES;
@@ -186,12 +188,12 @@ package seamount_tb_tests;
       end
     endtask
 
-    // no beat on either stream for `quiet` cycles
+    // no beat on either stream for `quiet` cycles, and none of the time a commit may take
     task wait_idle(int quiet = 200, int limit = 40000);
       longint start;
       start = board.cycle;
       wait_host_done(limit);
-      while (board.cycle - board.last_activity < quiet) begin
+      while (board.cycle - board.last_activity < quiet || board.cycle - board.last_commit_cycle < COMMIT_ALLOWANCE) begin
         @(posedge vif.clk);
         if (board.cycle - start > limit)
           fatal($sformatf("the engine did not go idle within %0d cycles", limit));
@@ -1073,20 +1075,54 @@ package seamount_tb_tests;
       end
 
       // a commit that lands on the spread's dispatch prices the new definition next
-      for (int delay = 0; delay < 14; delay++) begin
-        define(1, conflict_legs, 1, 300);
+      begin
+        int commit_lag;
+        int update_lag;
+        int lead;
+        logic [255:0] old_words;
+        logic [511:0] new_definition;
         wait_idle(40);
-        stage(conflict_other, 2, 100 + delay);
-        send(book_update(2, 1, 0, between(3, 12), 8000 + delay));
-        old_definition = board.model_packet(1);
-        idle(delay);
+        prior = board.packet_count[1];
         send(commit_beat(1));
-        board.expect_only(1, board.model_packet(1));
-        board.expect_also(1, old_definition);
+        wait_packets(1, prior + 1);
+        commit_lag = int'(board.last_packet_start[1] - board.last_upd_cycle);
         wait_idle(40);
-        if (board.last_packet[1] != board.model_packet(1))
-          board.fail($sformatf("commit %0d cycles after a trigger: final quote of spread 1 still uses the old definition", delay));
-        board.expect_clear();
+        prior = board.packet_count[1];
+        send(book_update(2, 1, 0, 9, 8000));
+        wait_packets(1, prior + 1);
+        update_lag = int'(board.last_packet_start[1] - board.last_upd_cycle);
+        wait_idle(40);
+        board.note($sformatf("first quote beat %0d cycles after a commit, %0d after a book update", commit_lag, update_lag));
+        // the commit goes `lead` cycles ahead of the update, around the lead that makes both land together
+        for (int step = -6; step <= 6; step++) begin
+          lead = commit_lag - update_lag + step;
+          define(1, conflict_legs, 1, 300);
+          wait_idle(40);
+          stage(conflict_other, 2, 100 + step + 6);
+          if (lead > 0) begin
+            // the commit's own pricing may also come before the update reaches the ladder
+            old_words = board.committed(1);
+            new_definition = board.model_packet_staged(1);
+            send(commit_beat(1));
+            idle(lead - 1);
+            send(book_update(2, 1, 0, between(3, 12), 8000 + step));
+            board.expect_only(1, board.model_packet(1));
+            board.expect_also(1, board.price_definition(1, old_words));
+            board.expect_also(1, new_definition);
+          end else begin
+            send(book_update(2, 1, 0, between(3, 12), 8000 + step));
+            old_definition = board.model_packet(1);
+            idle(-lead);
+            send(commit_beat(1));
+            board.expect_only(1, board.model_packet(1));
+            board.expect_also(1, old_definition);
+          end
+          wait_idle(40);
+          if (board.last_packet[1] != board.model_packet(1))
+            board.fail($sformatf("commit %0d cycles ahead of a trigger: the final quote of spread 1 does not use the new definition:%s",
+                                 lead, packet_text(board.last_packet[1])));
+          board.expect_clear();
+        end
       end
       define(1, conflict_legs, 1, 300);
       settle("commit against dispatch");
@@ -1101,15 +1137,16 @@ package seamount_tb_tests;
       wait_packets(1, prior + 1);
       wait_idle(40);
       board.expect_nothing(1);
+      prior = board.packet_count[1];
       send(config_write(TARGET_STAGING, 1, conflict_other[127:64]));
       send(config_write(TARGET_STAGING, 2, divisor_word(1, 300)));
       wait_idle(80);
+      if (board.packet_count[1] != prior)
+        board.fail("writes to the definition staging set spread 1 pending");
       send(commit_beat(1));
       board.expect_only(1, board.model_packet(1));
-      wait_packets(1, prior + 2);
+      wait_packets(1, prior + 1);
       wait_idle(40);
-      if (board.packet_count[1] != prior + 2)
-        board.fail($sformatf("definition written between book updates: %0d packets of spread 1, expected 2", board.packet_count[1] - prior));
       board.expect_clear();
       settle("definition words");
 
@@ -1465,9 +1502,13 @@ package seamount_tb_tests;
     endtask
 
     task status1_bounds_check();
+      logic [127:0] beat;
       read(TARGET_STATUS, 1);
       wait_idle(40);
-      board.check_status1(board.response_log[board.response_log.size()-1]);
+      beat = board.response_log[board.response_log.size()-1];
+      board.note($sformatf("status: %0d quote packets, %0d complete snapshots, %0d requests cancelled by a host reset",
+                           beat[31:0], beat[47:32], beat[63:48]));
+      board.check_status1(beat);
     endtask
 
     // ------------------------------------------------------------------
@@ -1491,6 +1532,7 @@ package seamount_tb_tests;
       logic [511:0] image9;
       host_response_t first;
       host_response_t second;
+      string outcomes;
       real reset_at;
 
       plan_market();
@@ -1515,8 +1557,14 @@ package seamount_tb_tests;
         host_jobs.push_back(9);
         wait_core_ready();
         wait_host_done();
+        if (board.host_responses.size() != count + 2) begin
+          board.fail($sformatf("core reset %0d host cycles into a transfer: %0d responses to two requests",
+                               offset, board.host_responses.size() - count));
+          continue;
+        end
         first = board.host_responses[count];
         second = board.host_responses[count + 1];
+        outcomes = {outcomes, first.status == 1 ? "a" : "w"};
         if (first.status == 0 && first.image != image5)
           board.fail($sformatf("core reset %0d host cycles into a transfer: the snapshot of spread 5 is neither whole nor aborted:%s",
                          offset, book_text(first.image)));
@@ -1528,10 +1576,12 @@ package seamount_tb_tests;
         @(posedge vif.clk);
         small_market();
       end
+      board.note($sformatf("core reset in host cycle 0 to %0d of a transfer: %s (w whole snapshot, a aborted)", length + 2, outcomes));
       settle("core resets across transfers");
 
       // host reset asserted in each host cycle of the transfer
       image9 = book_image(board.last_packet[9]);
+      outcomes = "";
       for (int offset = 0; offset <= length + 2; offset++) begin
         host_ready_mode = offset % 2;
         count = board.host_responses.size();
@@ -1545,18 +1595,22 @@ package seamount_tb_tests;
         wait (vif.host_rst_n == 1'b1);
         @(posedge vif.clk);
         wait_host_done();
+        outcomes = {outcomes, (board.host_responses.size() == count + 2) ? "w" : "d"};
         second = board.host_responses[board.host_responses.size() - 1];
-        if (second.spread != 9 || second.status != 0 || second.image != image9)
+        if (board.host_responses.size() == count || second.spread != 9 || second.status != 0 || second.image != image9)
           board.fail($sformatf("host reset %0d host cycles into a transfer: the request for spread 9 got status %0d:%s\n    spread 9 holds:%s",
                          offset, second.status, book_text(second.image), book_text(image9)));
       end
+      board.note($sformatf("host reset in host cycle 0 to %0d of a transfer: %s (w snapshot of spread 5 delivered first, d dropped)", length + 2, outcomes));
       host_ready_mode = 0;
       settle("host resets across transfers");
 
       // the core is held off by quote_ready low while the host resets between two requests
+      outcomes = "";
       for (int delay = 0; delay < 12; delay += 3) begin
         set_trigger(BROADCAST, 0, ~SMALL_MARKET & 64'h0000_ffff_ffff_ffff);
         wait_idle(40);
+        count = board.host_responses.size();
         quote_mode = 3;
         broadcast();
         idle(60);
@@ -1570,12 +1624,14 @@ package seamount_tb_tests;
         wait_host_cycles(40);
         quote_mode = 0;
         wait_host_done();
+        outcomes = {outcomes, (board.host_responses.size() == count + 2) ? "w" : "d"};
         second = board.host_responses[board.host_responses.size() - 1];
-        if (second.spread != 9 || second.status != 0 || second.image != image9)
+        if (board.host_responses.size() == count || second.spread != 9 || second.status != 0 || second.image != image9)
           board.fail($sformatf("request for spread 9 after a host reset, core held off: got%s\n    spread 9 holds:%s\n    spread 5 holds:%s",
                          book_text(second.image), book_text(image9), book_text(book_image(board.last_packet[5]))));
         settle("core held off");
       end
+      board.note($sformatf("host reset 0, 3, 6 and 9 host cycles after a request behind quote_ready low: %s", outcomes));
       status1_bounds_check();
     endtask
 
