@@ -323,6 +323,7 @@ package seamount_tb_pkg;
     real         time_ns;
     int          packets_after;
     longint      packets_before;
+    longint      commit_cycle;
   } read_t;
 
   typedef struct {
@@ -398,7 +399,6 @@ package seamount_tb_pkg;
     longint       last_upd_cycle = 0;
     longint       last_commit_cycle = -1000;
     real          clock_check_start = 0.0;
-    longint       upd_accepted = 0;
     longint       ladder_writes = 0;
     bit           upd_taken = 0;
     int           core_reset_edges = 0;
@@ -430,7 +430,6 @@ package seamount_tb_pkg;
     longint       last_packet_cycle = 0;
     bit           packet_log_on = 0;
     longint       log_first_cycle [$];
-    int           log_spread [$];
     bit           expect_on [64];
     logic [511:0] expect_images [64][$];
 
@@ -438,7 +437,6 @@ package seamount_tb_pkg;
     longint       host_cycle = 0;
     int           host_reset_edges = 0;
     int           host_reset_count = 0;
-    int           host_drops = 0;
     bit           host_outstanding = 0;
     bit           host_req_taken = 0;
     int           request_spread = 0;
@@ -452,7 +450,6 @@ package seamount_tb_pkg;
     bit           host_timeout_reported = 0;
     longint       host_requests_total = 0;
     longint       host_complete_total = 0;
-    longint       host_aborted_total = 0;
     int           snapshots_since_reset = 0;
     host_response_t host_responses [$];
     bit           last_resp_valid = 0;
@@ -642,6 +639,7 @@ package seamount_tb_pkg;
       entry.time_ns = now_ns();
       entry.packets_after = 0;
       entry.packets_before = packets_since_reset;
+      entry.commit_cycle = last_commit_cycle;
       address = int'(entry.address);
       case (entry.target)
         4'd0:
@@ -814,10 +812,8 @@ package seamount_tb_pkg;
       last_packet_start[s] = packet_first_cycle;
       last_packet_cycle = cycle;
       history[s].push_back('{now_ns(), book_image(image)});
-      if (packet_log_on) begin
+      if (packet_log_on)
         log_first_cycle.push_back(packet_first_cycle);
-        log_spread.push_back(s);
-      end
       for (int i = 0; i < reads_waiting.size(); i++)
         if (packet_first_cycle >= reads_waiting[i].cycle + READ_ALLOWANCE)
           reads_waiting[i].packets_after++;
@@ -864,8 +860,9 @@ package seamount_tb_pkg;
       if (beat[64] && beat[63:0] != 0)
         fail($sformatf("read-back error response with data: %032h", beat));
       if (entry.packets_after > 1)
-        fail($sformatf("read-back response (target %0d address %0h, read in cycle %0d) came after %0d quote packets that began %0d or more cycles after the read",
-                       entry.target, entry.address, entry.cycle, entry.packets_after, READ_ALLOWANCE));
+        fail($sformatf("read-back response (target %0d address %0h, read in cycle %0d, %0d cycles after the last commit) came %0d cycles after the read, behind %0d quote packets that began %0d or more cycles after it",
+                       entry.target, entry.address, entry.cycle, entry.cycle - entry.commit_cycle, cycle - entry.cycle,
+                       entry.packets_after, READ_ALLOWANCE));
       case (entry.kind)
         READ_EXACT:
           if (beat[64] != entry.error || beat[63:0] != entry.data)
@@ -983,7 +980,6 @@ package seamount_tb_pkg;
       if (trace && quote_valid)
         $display("cycle %0d: quote beat  %032h%s", cycle, quote_data, quote_ready ? "" : " held, quote_ready low");
       if (upd_taken) begin
-        upd_accepted++;
         last_activity = cycle;
         last_upd_cycle = cycle;
         if (first_beat_after_clear < 0)
@@ -1023,8 +1019,6 @@ package seamount_tb_pkg;
 
     function void host_reset_takes_effect();
       host_reset_count++;
-      if (host_outstanding)
-        host_drops++;
       host_outstanding = 0;
       response_beats = 0;
     endfunction
@@ -1044,8 +1038,7 @@ package seamount_tb_pkg;
         if (reset_times.size() == 0 || request_time > reset_times[reset_times.size()-1])
           snapshots_since_reset++;
         book_checks.push_back('{request_spread, 1, 0, 0, request_time, now_ns(), response_image, '0, "snapshot"});
-      end else
-        host_aborted_total++;
+      end
     endfunction
 
     function void take_response_beat(bit rst_n, logic [127:0] data, bit last, logic [1:0] status);
@@ -1153,11 +1146,6 @@ package seamount_tb_pkg;
       end
     endfunction
 
-    function void expect_all_priced();
-      for (int s = 0; s < 64; s++)
-        expect_only(s, model_packet(s));
-    endfunction
-
     // final quotes against the model, once the engine is idle
     function void check_final(string where);
       for (int s = 0; s < 64; s++)
@@ -1168,19 +1156,6 @@ package seamount_tb_pkg;
         else if (m_triggered[s] && last_packet[s] != m_final[s])
           fail($sformatf("%s: final quote of spread %0d differs from the model\n    received:%s\n    expected:%s",
                          where, s, packet_text(last_packet[s]), packet_text(m_final[s])));
-    endfunction
-
-    function longint latest_packet_end();
-      return last_packet_cycle;
-    endfunction
-
-    function int packets_logged_between(int first, longint low, longint high);
-      int count;
-      count = 0;
-      for (int i = first; i < log_first_cycle.size(); i++)
-        if (log_first_cycle[i] > low && log_first_cycle[i] <= high)
-          count++;
-      return count;
     endfunction
 
     // the status read-back of the last bench read, with counts it must not exceed

@@ -65,7 +65,6 @@ package seamount_tb_tests;
       return (host_rng % 100) < 64'(percent);
     endfunction
 
-
     // ------------------------------------------------------------------
     // snapshot requests
 
@@ -270,7 +269,6 @@ package seamount_tb_tests;
     int           plan_base [64];
     int           plan_step [64];
 
-
     function void plan_market();
       int crude;
       int gasoline;
@@ -386,12 +384,6 @@ package seamount_tb_tests;
 
     // ------------------------------------------------------------------
     // rate measurement
-
-    function real mean_interval(int first, int last);
-      if (last <= first)
-        return 0.0;
-      return real'(board.log_first_cycle[last] - board.log_first_cycle[first]) / real'(last - first);
-    endfunction
 
     task backlog_burst(output longint span, output int intervals);
       longint start_total;
@@ -601,6 +593,59 @@ package seamount_tb_tests;
       board.expect_clear();
     endtask
 
+    // backlogs of 16 spreads with four legs in one group, then with two
+    task shared_group_rates();
+      int lane_factor;
+      int first;
+      int crowd;
+      longint start_total;
+      real rate;
+      logic [63:0] spreads;
+      logic [127:0] legs;
+      int base;
+      lane_factor = (LANES == 1) ? 2 : 1;
+      for (int i = 44; i < 64; i++)
+        if (i != 54 && (i < 52 || i >= 56))
+          for (int l = 0; l < 4; l++) begin
+            set_level(i, 0, l, between(2, 20), 500 + 7 * i - l);
+            set_level(i, 1, l, between(2, 20), 510 + 7 * i + l);
+          end
+      for (int l = 0; l < 4; l++)
+        for (int i = 13; i < 16; i++) begin
+          set_level(i, 0, l, between(2, 20), 300 + i - l);
+          set_level(i, 1, l, between(2, 20), 310 + i + l);
+        end
+      for (int s = 32; s < 48; s++) begin
+        base = (s % 3 == 0) ? 48 : (s % 3 == 1) ? 56 : 60;
+        legs = {leg_field(base + 3, 1, 1, 3), leg_field(base + 2, 0, 1, 5), leg_field(base + 1, s % 2, 1, 7), leg_field(base, 0, 1, 11)};
+        define(s, legs, 1, 10);
+      end
+      for (int s = 48; s < 64; s++) begin
+        legs = {32'd0, leg_field(13 + s % 3, 1, 1, 9), leg_field(44 + (s + 1) % 4, 1, 1, 4), leg_field(44 + s % 4, 0, 1, 6)};
+        define(s, legs, 1, 10);
+      end
+      settle("shared-group spreads");
+      for (int set = 0; set < 2; set++) begin
+        crowd = (set == 0) ? 4 : 2;
+        spreads = (set == 0) ? 64'h0000_ffff_0000_0000 : 64'hffff_0000_0000_0000;
+        set_trigger(BROADCAST, 0, spreads);
+        board.packet_log_on = 1;
+        first = board.log_first_cycle.size();
+        start_total = board.packets_total;
+        broadcast();
+        wait_total(start_total + 16);
+        board.packet_log_on = 0;
+        rate = real'(board.log_first_cycle[first + 15] - board.log_first_cycle[first]) / 15.0;
+        board.note($sformatf("backlog of spreads with %0d legs in one group: %0.2f cycles a spread", crowd, rate));
+        if (rate > 4.0 * crowd * lane_factor)
+          board.fail($sformatf("spreads with %0d legs in one group take %0.2f cycles each, the specification gives %0d",
+                               crowd, rate, 4 * crowd * lane_factor));
+        wait_idle(60);
+      end
+      set_trigger(BROADCAST, 0, 64'd0);
+      settle("shared-group rates");
+    endtask
+
     task directed_pricing();
       side_levels_t bid;
       side_levels_t ask;
@@ -777,6 +822,9 @@ package seamount_tb_tests;
       wait_idle(40);
       board.expect_clear();
 
+      // each further leg in the most crowded group adds a fetch round of 4 cycles (DR-15)
+      shared_group_rates();
+
       // updates to levels 4 to 15 set nothing pending (DR-16)
       add_triggers(1, {32'd0, leg_field(33, 0, 1, 42), leg_field(17, 0, 2, 84), leg_field(1, 1, 3, 300)});
       wait_idle(40);
@@ -947,10 +995,17 @@ package seamount_tb_tests;
       int instrument;
       int roll;
       for (int i = 0; i < beats; i++) begin
-        if (i % 300 == 0)
-          quote_mode = pick(4) == 3 ? (chance(50) ? 3 : 0) : pick(3);
-        if (i % 300 == 100 && quote_mode == 3)
-          quote_mode = 0;
+        if (i % 300 == 0) begin
+          quote_mode = pick(4);
+          // a read-back stops the ingress until its response leaves, so a low quote_ready ends by time
+          if (quote_mode == 3)
+            fork
+              begin
+                idle(between(20, 300));
+                quote_mode = 0;
+              end
+            join_none
+        end
         if (chance(4))
           host_jobs.push_back(pick(64));
         roll = pick(100);
@@ -1385,7 +1440,6 @@ package seamount_tb_tests;
 
     // ------------------------------------------------------------------
     // reset runs share a small market: spreads 5, 9, 17, 33
-
 
     task small_market();
       load_market(SMALL_MARKET, 4);
