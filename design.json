@@ -8,10 +8,24 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_64x256.sv",
+    "rtl/first_set.sv",
     "rtl/upd_ingress.sv",
     "rtl/ladder_banks.sv",
+    "rtl/spread_scheduler.sv",
     "rtl/def_table.sv",
+    "rtl/leg_fetch.sv",
+    "rtl/leg_crossbar.sv",
+    "rtl/lot_divider.sv",
+    "rtl/term_sum.sv",
+    "rtl/level_file.sv",
+    "rtl/lot_allocator.sv",
+    "rtl/price_rounder.sv",
+    "rtl/pricing_lane.sv",
     "rtl/book_writer.sv",
+    "rtl/quote_out.sv",
+    "rtl/snapshot_engine.sv",
+    "rtl/host_port.sv",
+    "rtl/cfg_engine.sv",
     "rtl/seamount.sv"
   ],
   "inc": [],
@@ -42,7 +56,9 @@
   "bench": {
     "top": "seamount_tb",
     "files": [
+      "tb/seamount_tb_if.sv",
       "tb/seamount_tb_pkg.sv",
+      "tb/seamount_tb_tests.sv",
       "tb/seamount_tb.sv"
     ],
     "inc": [],
@@ -51,7 +67,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=conflicts",
+      "+test=config",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=xfer_resets",
+      "+test=both_resets",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/plan.rst",
