@@ -55,3 +55,30 @@ scheme = "other"
 from = ["rst_n", "host_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer flops are scan cells whose scan input follows the chain, so the reset paths are not used"
+
+# snapshot handshake between host_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.request", "u_host.host_down"]
+modes = ["func"]
+stages = 3
+reason = "host request level and host reset state, each into a three-flop synchronizer in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.acknowledge", "u_cfg.clearing"]
+modes = ["func"]
+stages = 2
+reason = "core acknowledge level and core reset or clear state, each into a two-flop synchronizer on the host side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.spread"]
+modes = ["func"]
+reason = "requested spread, held from before the request rises until it falls; the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.g_slot*.level_pair"]
+modes = ["func"]
+reason = "512-bit snapshot register, loaded before the acknowledge rises and held until the request falls; the host reads it only on the synchronized acknowledge"
