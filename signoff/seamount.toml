@@ -60,25 +60,21 @@ reason = "in shift the synchronizer flops are scan cells whose scan input follow
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host.request", "u_host.host_down"]
-modes = ["func"]
 stages = 3
 reason = "host request level and host reset state, each into a three-flop synchronizer in the core"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_snapshot.acknowledge", "u_cfg.clearing"]
-modes = ["func"]
 stages = 2
 reason = "core acknowledge level and core reset or clear state, each into a two-flop synchronizer on the host side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.spread"]
-modes = ["func"]
 reason = "requested spread, held from before the request rises until it falls; the core loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot.g_slot*.level_pair"]
-modes = ["func"]
 reason = "512-bit snapshot register, loaded before the acknowledge rises and held until the request falls; the host reads it only on the synchronized acknowledge"
