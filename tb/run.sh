@@ -36,7 +36,9 @@ for name in design + missing + expand("tb/files.f"):
 PY
 
 period=1.149
+# flops and memories start from random values, as after power-up
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique \
   --top-module seamount_tb --build-jobs 4 -Mdir "$out/obj" -o seamount_tb \
   -f "$out/files.f" > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/seamount_tb" ]; then
@@ -58,7 +60,7 @@ while read -r run; do
   log="$out/$(echo "$name" | tr '=,' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/seamount_tb" $run +period_ns=$period > "$log" 2>&1
+  "$out/obj/seamount_tb" +verilator+rand+reset+2 +verilator+seed+7 $run +period_ns=$period > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)

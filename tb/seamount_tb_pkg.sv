@@ -399,6 +399,8 @@ package seamount_tb_pkg;
     longint       last_upd_cycle = 0;
     longint       last_commit_cycle = -1000;
     real          clock_check_start = 0.0;
+    bit           core_started = 0;
+    bit           host_started = 0;
     longint       ladder_writes = 0;
     bit           upd_taken = 0;
     int           core_reset_edges = 0;
@@ -764,6 +766,7 @@ package seamount_tb_pkg;
     function void core_reset_takes_effect();
       real now;
       now = now_ns();
+      core_started = 1;
       model_reset();
       reads_waiting.delete();
       in_packet = 0;
@@ -965,6 +968,12 @@ package seamount_tb_pkg;
         end
       end
 
+      // outputs are judged once the first reset has acted
+      if (!core_started) begin
+        upd_taken = 0;
+        return;
+      end
+
       // stream rules
       if (core_reset_edges == 0 && !core_clearing) begin
         if (last_quote_valid && !last_quote_ready && !(quote_valid && quote_data == last_quote_data))
@@ -1018,6 +1027,7 @@ package seamount_tb_pkg;
     endfunction
 
     function void host_reset_takes_effect();
+      host_started = 1;
       host_reset_count++;
       host_outstanding = 0;
       response_beats = 0;
@@ -1085,6 +1095,11 @@ package seamount_tb_pkg;
         end
       end else
         host_reset_edges = 0;
+
+      if (!host_started) begin
+        host_req_taken = 0;
+        return;
+      end
 
       if (req_ready && core_blocks_host(rst_n, now))
         fail("host_req_ready high while the core is in reset or clearing its tables");
