@@ -45,6 +45,21 @@ module quote_out
 
   localparam int PTR_W = $clog2(QUOTE_FIFO_DEPTH);
 
+  // FIFO pointers are {lap, index}, the index wrapping at the depth
+  function automatic logic [PTR_W:0] next_ptr(input logic [PTR_W:0] ptr);
+    if (ptr[PTR_W-1:0] == PTR_W'(QUOTE_FIFO_DEPTH - 1)) begin
+      return {~ptr[PTR_W], PTR_W'(0)};
+    end
+    return ptr + (PTR_W+1)'(1);
+  endfunction
+
+  function automatic logic [PTR_W:0] distance(input logic [PTR_W:0] write, input logic [PTR_W:0] read);
+    if (write[PTR_W] == read[PTR_W]) begin
+      return {1'b0, write[PTR_W-1:0]} - {1'b0, read[PTR_W-1:0]};
+    end
+    return (PTR_W+1)'(QUOTE_FIFO_DEPTH) + {1'b0, write[PTR_W-1:0]} - {1'b0, read[PTR_W-1:0]};
+  endfunction
+
   // results as {spread, level, exists, saturated, price, quantity}
   localparam int RESULT_W = 66;
 
@@ -153,7 +168,9 @@ module quote_out
     if (rst) begin
       write_ptr <= '0;
     end else begin
-      write_ptr <= write_ptr + (PTR_W+1)'(pair);
+      if (pair) begin
+        write_ptr <= next_ptr(write_ptr);
+      end
     end
   end
 
@@ -165,7 +182,9 @@ module quote_out
     if (rst) begin
       book_ptr <= '0;
     end else begin
-      book_ptr <= book_ptr + (PTR_W+1)'(book_taken);
+      if (book_taken) begin
+        book_ptr <= next_ptr(book_ptr);
+      end
     end
   end
 
@@ -218,7 +237,7 @@ module quote_out
         output_response <= load_response;
       end
       if (load_quote) begin
-        quote_ptr <= quote_ptr + 1'b1;
+        quote_ptr <= next_ptr(quote_ptr);
         in_packet <= quote_next[117:116] != 2'd3;
       end
     end
@@ -243,8 +262,8 @@ module quote_out
   logic [PTR_W+1:0] reserved;
   logic [PTR_W+2:0] free;
 
-  assign quote_used = write_ptr - quote_ptr;
-  assign book_used = write_ptr - book_ptr;
+  assign quote_used = distance(write_ptr, quote_ptr);
+  assign book_used = distance(write_ptr, book_ptr);
   assign used = (quote_used > book_used) ? quote_used : book_used;
   assign free = (PTR_W+3)'(QUOTE_FIFO_DEPTH) - (PTR_W+3)'(used) - (PTR_W+3)'(reserved);
 

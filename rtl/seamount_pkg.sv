@@ -22,8 +22,10 @@ package seamount_pkg;
   localparam logic [3:0] TARGET_BOOK = 4'd4;
   localparam logic [3:0] TARGET_STATUS = 4'd5;
 
-  // output FIFO entries, enough for the spreads in flight at full rate
-  localparam int QUOTE_FIFO_DEPTH = 32;
+  // Output FIFO entries: a dispatch reserves 4 until its beats leave, about
+  // 18 cycles later, so 20 keep one spread every 4 cycles and 4 more absorb
+  // the book writes that a snapshot holds back.
+  localparam int QUOTE_FIFO_DEPTH = 24;
 
   // leg fields of a definition word
   localparam int LEG_VALID = 0;
