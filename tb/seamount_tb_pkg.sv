@@ -298,9 +298,13 @@ package seamount_tb_pkg;
   // ------------------------------------------------------------------
   // bench limits
 
+  // Each reset passes a three-stage synchronizer and a registered port, so a
+  // port may still move on the first 4 edges after its reset pin falls.
   localparam int CORE_GRACE = 4;
   localparam int HOST_GRACE = 4;
   localparam int CLEAR_CYCLES = 256;
+  // A packet is checked exactly when its spread's inputs have not changed for
+  // this many cycles of quote_ready high, longer than any fetch and FIFO wait.
   localparam int EXACT_WINDOW = 256;
   localparam int MAX_ERRORS = 20;
   localparam int HOST_TIMEOUT = 4000;

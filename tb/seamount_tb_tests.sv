@@ -817,8 +817,9 @@ package seamount_tb_tests;
       wait_packets(13, prior + 1);
       latency = int'(board.last_packet_end[13] - board.last_upd_cycle);
       board.note($sformatf("four legs in one group: last beat %0d cycles after the update", latency));
-      if (latency > LATENCY_LIMIT + 12)
-        board.fail($sformatf("four legs in one group took %0d cycles, more than 24 plus three fetch rounds of 4", latency));
+      // three further fetch rounds of 4 cycles on each side a lane prices
+      if (latency > LATENCY_LIMIT + 12 * ((LANES == 1) ? 2 : 1))
+        board.fail($sformatf("four legs in one group took %0d cycles, more than 24 plus three fetch rounds of 4 a side", latency));
       wait_idle(40);
       board.expect_clear();
 
