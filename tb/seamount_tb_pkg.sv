@@ -928,8 +928,12 @@ package seamount_tb_pkg;
     endfunction
 
     // one clk cycle, sampled half a cycle before the rising edge
-    function void core_sample(bit rst_n, bit upd_valid, bit upd_ready, logic [127:0] upd_data,
-                              bit quote_valid, bit quote_ready, logic [127:0] quote_data);
+    function void core_sample(bit rst_n, bit upd_valid, logic upd_ready_port, logic [127:0] upd_data,
+                              logic quote_valid_port, bit quote_ready, logic [127:0] quote_data);
+      bit upd_ready;
+      bit quote_valid;
+      upd_ready = (upd_ready_port === 1'b1);
+      quote_valid = (quote_valid_port === 1'b1);
       cycle++;
       if (quote_ready)
         progress++;
@@ -977,6 +981,10 @@ package seamount_tb_pkg;
         upd_taken = 0;
         return;
       end
+      if ((core_reset_edges == 0 || core_reset_edges > CORE_GRACE) && $isunknown({upd_ready_port, quote_valid_port}))
+        fail($sformatf("unknown control output: upd_ready %b, quote_valid %b", upd_ready_port, quote_valid_port));
+      if (quote_valid && quote_ready && $isunknown(quote_data))
+        fail($sformatf("quote beat with unknown bits: %032h", quote_data));
 
       // stream rules
       if (core_reset_edges == 0 && !core_clearing) begin
@@ -1081,10 +1089,17 @@ package seamount_tb_pkg;
     endfunction
 
     // one host_clk cycle, sampled half a cycle before the rising edge
-    function void host_sample(bit rst_n, bit host_rst_n, bit req_valid, bit req_ready, logic [5:0] req_spread,
-                              bit resp_valid, bit resp_ready, logic [127:0] resp_data, bit resp_last, logic [1:0] resp_status);
+    function void host_sample(bit rst_n, bit host_rst_n, bit req_valid, logic req_ready_port, logic [5:0] req_spread,
+                              logic resp_valid_port, bit resp_ready, logic [127:0] resp_data, logic resp_last_port,
+                              logic [1:0] resp_status);
       real now;
+      bit req_ready;
+      bit resp_valid;
+      bit resp_last;
       now = now_ns();
+      req_ready = (req_ready_port === 1'b1);
+      resp_valid = (resp_valid_port === 1'b1);
+      resp_last = (resp_last_port === 1'b1);
       host_cycle++;
 
       if (!host_rst_n) begin
@@ -1104,6 +1119,10 @@ package seamount_tb_pkg;
         host_req_taken = 0;
         return;
       end
+      if ((host_reset_edges == 0 || host_reset_edges > HOST_GRACE) && $isunknown({req_ready_port, resp_valid_port}))
+        fail($sformatf("unknown control output: host_req_ready %b, host_resp_valid %b", req_ready_port, resp_valid_port));
+      if (resp_valid && resp_ready && $isunknown({resp_status, resp_last_port, resp_data}))
+        fail($sformatf("snapshot response beat with unknown bits: status %b last %b data %032h", resp_status, resp_last_port, resp_data));
 
       if (req_ready && core_blocks_host(rst_n, now))
         fail("host_req_ready high while the core is in reset or clearing its tables");
