@@ -201,7 +201,7 @@ module cfg_engine
         if (~address_ok) begin
           read_result <= 64'd0;
         end else if (op_target == TARGET_STAGING) begin
-          read_result <= staging[op_address[1:0]];
+          read_result <= op_address[1] ? staging[2] : (op_address[0] ? staging[1] : staging[0]);
         end else begin
           read_result <= status[op_address[0]];
         end

@@ -64,9 +64,11 @@ module host_port (
   logic [1:0] next_beat;
   logic       take;
   logic       beat_taken;
+  logic       response_valid;
 
   assign host_req_ready = (state == IDLE) & ~host_rst & ~acknowledge_seen & ~core_down_seen;
   assign take = host_req_valid & host_req_ready;
+  assign host_resp_valid = response_valid & ~host_rst;
   assign beat_taken = host_resp_valid & host_resp_ready;
   assign next_beat = beat + 2'd1;
 
@@ -83,7 +85,7 @@ module host_port (
       state <= IDLE;
       request <= 1'b0;
       beat <= 2'd0;
-      host_resp_valid <= 1'b0;
+      response_valid <= 1'b0;
       host_resp_last <= 1'b0;
       host_resp_status <= 2'd0;
     end else begin
@@ -98,13 +100,13 @@ module host_port (
           if (acknowledge_seen) begin
             state <= RESPOND;
             beat <= 2'd0;
-            host_resp_valid <= 1'b1;
+            response_valid <= 1'b1;
             host_resp_last <= 1'b0;
             host_resp_status <= 2'd0;
           end else if (core_down_seen & core_down_before) begin
             state <= RESPOND;
             beat <= 2'd3;
-            host_resp_valid <= 1'b1;
+            response_valid <= 1'b1;
             host_resp_last <= 1'b1;
             host_resp_status <= 2'd1;
           end
@@ -116,7 +118,7 @@ module host_port (
             if (host_resp_last) begin
               state <= IDLE;
               request <= 1'b0;
-              host_resp_valid <= 1'b0;
+              response_valid <= 1'b0;
             end
           end
         end

@@ -176,7 +176,21 @@ module quote_out
 
   // book reader
   assign book_valid = book_ptr != write_ptr;
-  assign book_beat = storage[book_ptr[PTR_W-1:0]];
+  // An index past the last entry cannot occur and reads as zero.
+  logic [123:0] quote_stored;
+
+  always_comb begin
+    book_beat = '0;
+    quote_stored = '0;
+    for (int i = 0; i < QUOTE_FIFO_DEPTH; i++) begin
+      if (book_ptr[PTR_W-1:0] == PTR_W'(i)) begin
+        book_beat = storage[i];
+      end
+      if (quote_ptr[PTR_W-1:0] == PTR_W'(i)) begin
+        quote_stored = storage[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,22 +232,23 @@ module quote_out
   logic         output_free;
   logic         load_quote;
   logic         output_response;
+  logic         output_valid;
 
   assign quote_waiting = quote_ptr != write_ptr;
-  assign quote_next = quote_waiting ? storage[quote_ptr[PTR_W-1:0]] : beat;
-  assign output_free = ~quote_valid | quote_ready;
+  assign quote_next = quote_waiting ? quote_stored : beat;
+  assign output_free = ~output_valid | quote_ready;
   assign load_response = output_free & response_pending & ~in_packet;
   assign load_quote = output_free & ~load_response & (quote_waiting | pair);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      quote_valid <= 1'b0;
+      output_valid <= 1'b0;
       quote_ptr <= '0;
       in_packet <= 1'b0;
       output_response <= 1'b0;
     end else begin
       if (output_free) begin
-        quote_valid <= load_response | load_quote;
+        output_valid <= load_response | load_quote;
         output_response <= load_response;
       end
       if (load_quote) begin
@@ -251,6 +266,8 @@ module quote_out
     end
   end
 
+  // The port is closed from the first cycle of reset.
+  assign quote_valid = output_valid & ~rst;
   assign readback_sent = quote_valid & quote_ready & output_response;
   assign packet_sent = quote_valid & quote_ready & ~output_response & (quote_data[117:116] == 2'd3);
 

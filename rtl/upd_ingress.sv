@@ -80,6 +80,7 @@ module upd_ingress
   // behind it is refused at the port.
   logic read_block;
   logic read_accepted;
+  logic ready;
 
   assign read_accepted = push & (upd_data[127:124] == BEAT_CFG_READ);
 
@@ -93,11 +94,14 @@ module upd_ingress
     end
   end
 
+  // The port is closed from the first cycle of reset.
+  assign upd_ready = ready & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      upd_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      upd_ready <= ~clearing & ~tail_valid_next & ~read_accepted & (~read_block | readback_sent);
+      ready <= ~clearing & ~tail_valid_next & ~read_accepted & (~read_block | readback_sent);
     end
   end
 
