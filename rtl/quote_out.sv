@@ -3,8 +3,9 @@
 // there, and each pair becomes a quote beat in the output FIFO. The FIFO has
 // two readers: the quote port, which a new beat bypasses to when the FIFO is
 // empty, and the book writer. An entry is free once both have taken it, and a
-// dispatch reserves four entries so that the lanes never wait. A read-back
-// response goes out at the next packet boundary.
+// dispatch reserves four entries so that the lanes never wait. While a
+// read-back is waiting, no new packet starts until its response has been
+// loaded, and the response goes out at the next packet boundary.
 module quote_out
   import seamount_pkg::*;
 (
@@ -27,6 +28,7 @@ module quote_out
   output logic                         credit_ok,
 
   // read-back responses
+  input  logic                         readback_waiting,
   input  logic                         response_valid,
   input  logic [127:0]                 response_beat,
   output logic                         response_accept,
@@ -238,7 +240,8 @@ module quote_out
   assign quote_next = quote_waiting ? quote_stored : beat;
   assign output_free = ~output_valid | quote_ready;
   assign load_response = output_free & response_pending & ~in_packet;
-  assign load_quote = output_free & ~load_response & (quote_waiting | pair);
+  assign load_quote = output_free & ~load_response & (quote_waiting | pair)
+                    & ~(~in_packet & readback_waiting & ~output_response);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -63,6 +63,7 @@ module seamount
   logic [127:0] cfg_beat;
   logic         dropped_beat;
   logic         readback_sent;
+  logic         readback_waiting;
 
   // configuration accesses
   logic         cfg_ladder_read;
@@ -182,6 +183,7 @@ module seamount
     .cfg_start           (cfg_start),
     .cfg_beat            (cfg_beat),
     .readback_sent       (readback_sent),
+    .readback_waiting    (readback_waiting),
     .dropped_beat        (dropped_beat)
   );
 
@@ -208,17 +210,18 @@ module seamount
   );
 
   spread_scheduler u_scheduler (
-    .clk             (clk),
-    .rst             (rst),
-    .trigger_valid   (trigger_valid),
-    .trigger_spreads (trigger_spreads),
-    .commit_valid    (commit_valid),
-    .commit_spread   (commit_spread),
-    .engine_ready    (engine_ready),
-    .credit_ok       (credit_ok),
-    .definition_busy (definition_busy),
-    .dispatch        (dispatch),
-    .dispatch_spread (dispatch_spread)
+    .clk              (clk),
+    .rst              (rst),
+    .trigger_valid    (trigger_valid),
+    .trigger_spreads  (trigger_spreads),
+    .commit_valid     (commit_valid),
+    .commit_spread    (commit_spread),
+    .engine_ready     (engine_ready),
+    .credit_ok        (credit_ok),
+    .definition_busy  (definition_busy),
+    .readback_waiting (readback_waiting),
+    .dispatch         (dispatch),
+    .dispatch_spread  (dispatch_spread)
   );
 
   def_table u_def (
@@ -373,6 +376,7 @@ module seamount
     .result_qty       (result_qty),
     .dispatch         (dispatch),
     .credit_ok        (credit_ok),
+    .readback_waiting (readback_waiting),
     .response_valid   (response_valid),
     .response_beat    (response_beat),
     .response_accept  (response_accept),

@@ -16,6 +16,7 @@ module spread_scheduler (
   input  logic        engine_ready,
   input  logic        credit_ok,
   input  logic        definition_busy,
+  input  logic        readback_waiting,
 
   output logic        dispatch,
   output logic [5:0]  dispatch_spread
@@ -44,7 +45,7 @@ module spread_scheduler (
     .index (first_any)
   );
 
-  assign dispatch = any & engine_ready & credit_ok & ~definition_busy;
+  assign dispatch = any & engine_ready & credit_ok & ~definition_busy & ~readback_waiting;
   assign dispatch_spread = any_after ? first_after : first_any;
 
   // pending vector

@@ -40,6 +40,7 @@ module upd_ingress
   output logic         cfg_start,
   output logic [127:0] cfg_beat,
   input  logic         readback_sent,
+  output logic         readback_waiting,
   output logic         dropped_beat
 );
 
@@ -77,12 +78,15 @@ module upd_ingress
   end
 
   // A read-back holds the stream until its response has left, so the beat
-  // behind it is refused at the port.
+  // behind it is refused at the port. It also holds the dispatch, so that at
+  // most one quote packet goes out ahead of the response even when the read
+  // waits behind a commit.
   logic read_block;
   logic read_accepted;
   logic ready;
 
   assign read_accepted = push & (upd_data[127:124] == BEAT_CFG_READ);
+  assign readback_waiting = read_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin
