@@ -3,9 +3,12 @@
 // 0 to 3 of every valid leg, one level per cycle, from the bank that each lane
 // needs. Legs that share an instrument group go in separate rounds of four
 // cycles, ranked by leg number. A cycle is issued only when all of its banks
-// are granted, so both lanes always see the same level timing. The job pulse
-// and the crossbar selects travel with the reads and reach the lanes together
-// with the level data, three cycles after the read is issued.
+// are granted, so both lanes always see the same level timing. The routing of
+// a definition is decoded when it arrives from the table, and the bank
+// requests of each cycle are formed in the cycle before and registered, which
+// keeps the logic in front of the banks short. The job pulse and the crossbar
+// selects travel with the reads and reach the lanes with the level data,
+// three cycles after the read.
 module leg_fetch
   import seamount_pkg::*;
 (
@@ -43,15 +46,74 @@ module leg_fetch
   output logic [50:0]                  job_reciprocal
 );
 
-  // routing fields of a definition: priceable, leg valid, leg sell, instruments
-  localparam int ROUTE_W = 33;
+  // Routing of a definition: priceable, leg valid, leg sell, leg group,
+  // instrument[3:0] of each leg, rank of each leg in its group, last round.
+  localparam int ROUTE_W = 43;
 
   function automatic logic [ROUTE_W-1:0] route_of(input logic [255:0] words);
-    return {words[255],
-            words[96 + LEG_VALID], words[64 + LEG_VALID], words[32 + LEG_VALID], words[LEG_VALID],
-            words[96 + LEG_SELL], words[64 + LEG_SELL], words[32 + LEG_SELL], words[LEG_SELL],
-            words[96 + LEG_INSTRUMENT_LSB +: 6], words[64 + LEG_INSTRUMENT_LSB +: 6],
-            words[32 + LEG_INSTRUMENT_LSB +: 6], words[LEG_INSTRUMENT_LSB +: 6]};
+    logic        priceable;
+    logic [3:0]  valid;
+    logic [3:0]  sell;
+    logic [7:0]  group;
+    logic [15:0] low;
+    logic [7:0]  rank;
+    logic [1:0]  last;
+    priceable = words[255];
+    last = 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      valid[j] = words[32*j + LEG_VALID];
+      sell[j] = words[32*j + LEG_SELL];
+      group[2*j +: 2] = words[32*j + LEG_INSTRUMENT_LSB + 4 +: 2];
+      low[4*j +: 4] = words[32*j + LEG_INSTRUMENT_LSB +: 4];
+    end
+    for (int j = 0; j < 4; j++) begin
+      rank[2*j +: 2] = 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        if ((i < j) & valid[i] & (group[2*i +: 2] == group[2*j +: 2])) begin
+          rank[2*j +: 2] = rank[2*j +: 2] + 2'd1;
+        end
+      end
+      if (priceable & valid[j] & (rank[2*j +: 2] > last)) begin
+        last = rank[2*j +: 2];
+      end
+    end
+    return {priceable, valid, sell, group, low, rank, last};
+  endfunction
+
+  // bank of a leg for the lane that prices side
+  function automatic logic [2:0] bank_of(input logic [ROUTE_W-1:0] route, input int j, input logic for_side);
+    return {route[26 + 2*j +: 2], route[34 + j] ^ for_side};
+  endfunction
+
+  // legs read in a round
+  function automatic logic [3:0] reads_of(input logic [ROUTE_W-1:0] route, input logic [1:0] at_round, input logic at_active);
+    logic [3:0] reads;
+    for (int j = 0; j < 4; j++) begin
+      reads[j] = at_active & route[42] & route[38 + j] & (route[2 + 2*j +: 2] == at_round);
+    end
+    return reads;
+  endfunction
+
+  // bank requests of a state: valid, banks, address of each bank
+  function automatic logic [72:0] request_of(input logic [ROUTE_W-1:0] route, input logic [1:0] at_round,
+                                            input logic [1:0] at_level, input logic at_side, input logic at_active);
+    logic [3:0]  reads;
+    logic [2:0]  bank;
+    logic [7:0]  banks;
+    logic [63:0] addresses;
+    reads = reads_of(route, at_round, at_active);
+    banks = 8'd0;
+    addresses = 64'd0;
+    for (int j = 0; j < 4; j++) begin
+      for (int lane = 0; lane < PRICING_LANES; lane++) begin
+        bank = bank_of(route, j, PRICING_LANES == 2 ? lane[0] : at_side);
+        if (reads[j]) begin
+          banks[bank] = 1'b1;
+          addresses[8*bank +: 8] = addresses[8*bank +: 8] | {route[10 + 4*j +: 4], 2'd0, at_level};
+        end
+      end
+    end
+    return {|reads, banks, addresses};
   endfunction
 
   // job state
@@ -61,67 +123,20 @@ module leg_fetch
   logic [1:0]         level;
   logic               side;
   logic               first;
+  logic [ROUTE_W-1:0] route_waiting;
   logic [ROUTE_W-1:0] route_held;
 
   logic               starting;
   logic               active;
   logic [ROUTE_W-1:0] route;
-  logic               priceable;
-  logic [3:0]         leg_valid;
-  logic [3:0]         leg_sell;
-  logic [23:0]        instrument;
+  logic [3:0]         reads_now;
+  logic               last_round;
 
-  assign starting = ~busy & (definition_valid | waiting);
+  assign starting = ~busy & waiting;
   assign active = busy | starting;
-  assign route = ~busy ? route_of(definition_valid ? read_data : definition) : route_held;
-  assign {priceable, leg_valid, leg_sell, instrument} = route;
-
-  // rank of each leg within its group
-  logic [1:0] rank [4];
-  logic [3:0] reads_now;
-  logic       last_round;
-
-  always_comb begin
-    last_round = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      rank[j] = 2'd0;
-      for (int i = 0; i < 4; i++) begin
-        if ((i < j) & leg_valid[i] & (instrument[6*i + 4 +: 2] == instrument[6*j + 4 +: 2])) begin
-          rank[j] = rank[j] + 2'd1;
-        end
-      end
-      reads_now[j] = active & priceable & leg_valid[j] & (rank[j] == round);
-      if (priceable & leg_valid[j] & (rank[j] > round)) begin
-        last_round = 1'b0;
-      end
-    end
-  end
-
-  // banks of each lane and leg, {group, side}
-  logic [2:0] bank [PRICING_LANES][4];
-
-  always_comb begin
-    for (int lane = 0; lane < PRICING_LANES; lane++) begin
-      for (int j = 0; j < 4; j++) begin
-        bank[lane][j] = {instrument[6*j + 4 +: 2], leg_sell[j] ^ (PRICING_LANES == 2 ? lane[0] : side)};
-      end
-    end
-  end
-
-  always_comb begin
-    fetch_banks = 8'd0;
-    fetch_address = 64'd0;
-    for (int lane = 0; lane < PRICING_LANES; lane++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (reads_now[j]) begin
-          fetch_banks[bank[lane][j]] = 1'b1;
-          fetch_address[8*bank[lane][j] +: 8] = fetch_address[8*bank[lane][j] +: 8] | {instrument[6*j +: 4], 2'd0, level};
-        end
-      end
-    end
-  end
-
-  assign fetch_valid = |reads_now;
+  assign route = busy ? route_held : route_waiting;
+  assign reads_now = reads_of(route, round, active);
+  assign last_round = round == route[1:0];
 
   // A job without levels still takes its four cycles, so the lane, which
   // ends such a job three cycles after its pulse, keeps the usual spacing.
@@ -133,6 +148,52 @@ module leg_fetch
   assign pulse = advance & first;
   assign job_done = advance & (level == 2'd3) & last_round & (PRICING_LANES == 2 | side);
 
+  // Next state. Everything that follows a granted read is formed without the
+  // grant, which only picks between the advanced and the held request at the
+  // end, because the grant arrives late from the bank arbitration.
+  logic               busy_next;
+  logic               waiting_next;
+  logic [1:0]         round_next;
+  logic [1:0]         level_next;
+  logic               side_next;
+  logic               first_next;
+  logic [ROUTE_W-1:0] route_waiting_next;
+  logic [ROUTE_W-1:0] route_held_next;
+  logic               done_if_advanced;
+  logic [1:0]         round_advanced;
+  logic               side_advanced;
+  logic [72:0]        request_advanced;
+  logic [72:0]        request_idle;
+  logic [72:0]        request_next;
+
+  assign done_if_advanced = (level == 2'd3) & last_round & (PRICING_LANES == 2 | side);
+  assign round_advanced = (level != 2'd3) ? round : (last_round ? 2'd0 : round + 2'd1);
+  assign side_advanced = ((level == 2'd3) & last_round) ? ~side & (PRICING_LANES == 1) : side;
+  assign route_waiting_next = definition_valid ? route_of(read_data) : route_waiting;
+  assign route_held_next = starting ? route_waiting : route_held;
+  assign waiting_next = (waiting | definition_valid) & ~starting;
+
+  assign request_advanced = request_of(done_if_advanced ? route_waiting_next : route_held_next,
+                                       round_advanced, level + 2'd1, side_advanced,
+                                       ~done_if_advanced | waiting_next);
+  assign request_idle = request_of(route_waiting_next, 2'd0, 2'd0, 1'b0, waiting_next);
+
+  always_comb begin
+    if (advance) begin
+      request_next = request_advanced;
+    end else if (active) begin
+      request_next = {fetch_valid, fetch_banks, fetch_address};
+    end else begin
+      request_next = request_idle;
+    end
+  end
+
+  assign busy_next = active & ~job_done;
+  assign round_next = advance ? round_advanced : round;
+  assign level_next = advance ? level + 2'd1 : level;
+  assign side_next = advance ? side_advanced : side;
+  assign first_next = advance ? (first & ~pulse) | ((level == 2'd3) & last_round) : first;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -141,37 +202,29 @@ module leg_fetch
       level <= 2'd0;
       side <= 1'b0;
       first <= 1'b1;
+      fetch_valid <= 1'b0;
     end else begin
-      busy <= active & ~job_done;
-      waiting <= (waiting | definition_valid) & ~starting;
-      if (pulse) begin
-        first <= 1'b0;
-      end
-      if (advance) begin
-        level <= level + 2'd1;
-        if (level == 2'd3) begin
-          if (~last_round) begin
-            round <= round + 2'd1;
-          end else begin
-            round <= 2'd0;
-            side <= ~side & (PRICING_LANES == 1);
-            first <= 1'b1;
-          end
-        end
-      end
+      busy <= busy_next;
+      waiting <= waiting_next;
+      round <= round_next;
+      level <= level_next;
+      side <= side_next;
+      first <= first_next;
+      fetch_valid <= request_next[72];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (starting) begin
-      route_held <= route;
-    end
+    route_waiting <= route_waiting_next;
+    route_held <= route_held_next;
+    fetch_banks <= request_next[71:64];
+    fetch_address <= request_next[63:0];
   end
 
-  // The next dispatch may go in the last read cycle of this job, because its
-  // definition arrives a cycle later and waits if that read is refused.
+  // The next definition is registered two cycles after its dispatch and
+  // waits there while a read of this job is refused.
   assign engine_ready = ~waiting & ~definition_valid
-                      & (~busy | (level == 2'd3) & last_round & (PRICING_LANES == 2 | side));
+                      & (~busy | level[1] & last_round & (PRICING_LANES == 2 | side));
 
   // read pipeline
   logic [PRICING_LANES*4-1:0]  stage_valid [2];
@@ -186,7 +239,7 @@ module leg_fetch
     for (int lane = 0; lane < PRICING_LANES; lane++) begin
       for (int j = 0; j < 4; j++) begin
         issue_valid[4*lane + j] = advance & reads_now[j];
-        issue_bank[12*lane + 3*j +: 3] = bank[lane][j];
+        issue_bank[12*lane + 3*j +: 3] = bank_of(route, j, PRICING_LANES == 2 ? lane[0] : side);
       end
     end
   end

@@ -68,12 +68,20 @@ module spread_scheduler (
     end
   end
 
-  // spreads after the last dispatch
+  // Spreads after the last dispatch. The mask is formed a cycle after the
+  // dispatch, which is early enough because a dispatch never follows another
+  // in the next cycle.
+  logic [5:0] last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      after_last <= {64{1'b1}};
-    end else if (dispatch) begin
-      after_last <= ~(64'd1 << dispatch_spread) & ~((64'd1 << dispatch_spread) - 64'd1);
+      last <= 6'd63;
+      after_last <= 64'd0;
+    end else begin
+      if (dispatch) begin
+        last <= dispatch_spread;
+      end
+      after_last <= ~(64'd1 << last) & ~((64'd1 << last) - 64'd1);
     end
   end
 
