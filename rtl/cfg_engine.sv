@@ -148,7 +148,7 @@ module cfg_engine
     end
   end
 
-  // priceable: a valid leg, every valid leg with a ratio, a lot multiple and a tick divisor
+  // priceable bit
   logic        priceable;
   logic [15:0] divisor;
 
