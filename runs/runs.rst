@@ -28,3 +28,11 @@ Runs
      - 0.099 (global placement)
      - not run
      - core 42,639 um2, cells 14,333 um2
+   * - `Synthesis threshold mix <synthesis_vt.rst>`_, 15%
+     - synthesis
+     - +19 ps at 1149 ps by synthesis's estimate; -132.0 ps at 1149 ps, -170.0 ps at 1111 ps with ideal clocks
+     - not timed
+     - not run
+     - not run
+     - not run
+     - cells 12,075 um2, SLVT 15.5% of 81,047 cells
