@@ -31,7 +31,7 @@ Runs
    * - `Synthesis threshold mix <synthesis_vt.rst>`_, 15%
      - synthesis
      - +19 ps at 1149 ps by synthesis's estimate; -132.0 ps at 1149 ps, -170.0 ps at 1111 ps with ideal clocks
-     - not timed
+     - -77,951 ps at 1149 ps with ideal clocks
      - not run
      - not run
      - not run
