@@ -130,9 +130,13 @@ level 0, 1, 2 or 3 also sets pending every spread that the trigger entry of
 
 ``upd_ready`` is low while ``rst_n`` is asserted, through the table clear that
 follows it (`Resets`_), and whenever the ingress cannot take a beat. Beats are
-processed in stream order. A configuration read is answered on the quote
-stream; the ingress takes no further beat while an earlier read-back response
-is still waiting to be sent.
+processed in stream order. Configuration beats are handled one at a time,
+each after the previous one has finished. A definition commit holds the
+stream for about 55 cycles while the reciprocal is formed. A configuration
+read is answered on the quote stream; the ingress takes no further beat until
+its response has been sent, and no new quote packet starts while the
+response waits to be loaded, so a read that follows a commit can pause the
+quotes for that long.
 
 Configuration targets
 ---------------------
@@ -535,6 +539,13 @@ domain. Both clocks must run while either reset is asserted.
      - Clears the host side: the outstanding request and any response in
        progress are dropped. The core keeps its tables and books, and
        cancels a request that it had not yet answered.
+
+A port's outputs may still change on the first four edges of its clock
+after its reset pin falls, while the reset passes the synchronizer. From then
+on ``upd_ready``, ``quote_valid`` and ``host_resp_valid`` are low until the
+reset and, for the core, the clear are over. ``upd_ready`` rises about 260
+cycles after ``rst_n`` rises. A core reset also clears the definition staging
+words to zero.
 
 While the core is in reset or clearing, the host side sees it through a
 synchronizer, keeps ``host_req_ready`` low and ends an outstanding request
