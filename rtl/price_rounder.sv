@@ -1,9 +1,9 @@
 // Exact rounding of an implied sum to spread ticks, in two stages.
 // The first stage estimates floor(sum / divisor) on the signed sum as sum times the reciprocal
-// floor(2^50 / divisor) shifted down by 50. It drops partial product bits below 2^43, which adds
-// less than 0.4 to the reciprocal's own error of less than 0.5, so the estimate lies within one
-// of the floor. The second stage corrects it from its remainder, rounds up for the ask where the
-// remainder is not zero, and saturates to signed 32 bits.
+// floor(2^50 / divisor) shifted down by 50. The low 25 bits of the reciprocal multiply the sum
+// without its low 23 bits, which loses less than 0.25 beside the reciprocal's own error of less
+// than 0.5, so the estimate lies within one of the floor. The second stage corrects it from its
+// remainder, rounds up for the ask where the remainder is not zero, and saturates to 32 bits.
 module price_rounder (
   input  logic        clk,
   input  logic        rst,
@@ -29,28 +29,18 @@ module price_rounder (
   output logic [23:0] result_lots
 );
 
-  // estimate, in units of 2^43 of the product
+  // estimate
   logic signed [49:0] sum;
-  logic [57:0] row_term [51];
-  logic [57:0] scaled;
+  logic signed [26:0] sum_high;
+  logic signed [76:0] upper_product;
+  logic signed [52:0] lower_product;
+  logic signed [100:0] scaled;
 
   assign sum = $signed(in_sum);
-
-  for (genvar row = 0; row < 51; row++) begin : g_row
-    if (row < 43) begin : g_low
-      assign row_term[row] = 58'(sum >>> (43 - row)) & {58{reciprocal[row]}};
-    end else begin : g_high
-      assign row_term[row] = (58'(sum) << (row - 43)) & {58{reciprocal[row]}};
-    end
-  end
-
-  // Every row joins one sum so that synthesis builds a single adder tree.
-  always_comb begin
-    scaled = '0;
-    for (int row = 0; row < 51; row++) begin
-      scaled = scaled + row_term[row];
-    end
-  end
+  assign sum_high = sum[49:23];
+  assign upper_product = sum * $signed({1'b0, reciprocal[50:25]});
+  assign lower_product = sum_high * $signed({1'b0, reciprocal[24:0]});
+  assign scaled = (101'(upper_product) <<< 25) + (101'(lower_product) <<< 23);
 
   // first stage register
   logic        valid_q;
@@ -75,7 +65,7 @@ module price_rounder (
     level_q <= in_level;
     exists_q <= in_exists;
     lots_q <= in_lots;
-    estimate_q <= scaled[57:7];
+    estimate_q <= scaled[100:50];
     sum_low_q <= in_sum[17:0];
     divisor_q <= divisor;
     side_q <= side;

@@ -269,13 +269,12 @@ def leg_inputs(definition, ladder, side):
 
 
 def estimate_error(total, divisor):
-    """How far the lane's truncated reciprocal product lands from floor(total / divisor)."""
+    """How far the lane's reciprocal product, low part on a shortened sum, lands from the floor."""
     reciprocal = (1 << RECIPROCAL_SHIFT) // divisor
-    scaled = 0
-    for row in range(51):
-        if reciprocal >> row & 1:
-            scaled += total >> (43 - row) if row < 43 else total << (row - 43)
-    return (scaled >> 7) - total // divisor
+    upper = total * (reciprocal >> 25) << 25
+    lower = (total >> 23) * (reciprocal & ((1 << 25) - 1)) << 23
+    scaled = upper + lower
+    return (scaled >> RECIPROCAL_SHIFT) - total // divisor
 
 
 def tally(coverage, definition, ladder, side):
