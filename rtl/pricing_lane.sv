@@ -204,12 +204,16 @@ module pricing_lane (
       .quotient   (write_count[26*leg +: 26])
     );
 
-    // weighted price
-    logic [15:0] weight;
+    // Weighted price. The weight is taken from its bank a stage early, which keeps the wide
+    // bank select off the multiplier's path.
+    logic [15:0] level_weight_q;
 
-    assign weight = bank_weight[tag_bank_q[DIVIDER_STAGES-1]][16*leg +: 16];
+    always_ff @(posedge clk) begin
+      level_weight_q <= bank_weight[tag_bank_q[DIVIDER_STAGES-2]][16*leg +: 16];
+    end
+
     assign write_term[48*leg +: 48] = 48'($signed(tag_price_q[DIVIDER_STAGES-1])
-                                        * $signed({1'b0, weight}));
+                                        * $signed({1'b0, level_weight_q}));
 
     assign write_valid[leg] = tag_valid_q[DIVIDER_STAGES-1];
     assign write_bank[leg] = tag_bank_q[DIVIDER_STAGES-1];
