@@ -94,22 +94,26 @@ module leg_fetch
     return reads;
   endfunction
 
-  // bank requests of a state: valid, banks, address of each bank
+  // Bank requests of a state: valid, banks, address of each bank. Each bank
+  // compares the legs' bank numbers with its own, so every select has a
+  // constant index. A write at a run-time index becomes a part-select with a
+  // negative base in the netlist that Yosys writes, and the simulation model
+  // that Verilator builds from it drops the in-range bits of that select.
   function automatic logic [72:0] request_of(input logic [ROUTE_W-1:0] route, input logic [1:0] at_round,
                                             input logic [1:0] at_level, input logic at_side, input logic at_active);
     logic [3:0]  reads;
-    logic [2:0]  bank;
     logic [7:0]  banks;
     logic [63:0] addresses;
     reads = reads_of(route, at_round, at_active);
     banks = 8'd0;
     addresses = 64'd0;
-    for (int j = 0; j < 4; j++) begin
-      for (int lane = 0; lane < PRICING_LANES; lane++) begin
-        bank = bank_of(route, j, PRICING_LANES == 2 ? lane[0] : at_side);
-        if (reads[j]) begin
-          banks[bank] = 1'b1;
-          addresses[8*bank +: 8] = addresses[8*bank +: 8] | {route[10 + 4*j +: 4], 2'd0, at_level};
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int lane = 0; lane < PRICING_LANES; lane++) begin
+          if (reads[j] & (bank_of(route, j, PRICING_LANES == 2 ? lane[0] : at_side) == 3'(b))) begin
+            banks[b] = 1'b1;
+            addresses[8*b +: 8] = addresses[8*b +: 8] | {route[10 + 4*j +: 4], 2'd0, at_level};
+          end
         end
       end
     end
