@@ -95,7 +95,7 @@ ci:
 .PHONY: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/signoff
 
 ci-flow:
 	$(if $(FLOW_CI_TARGET),$(MAKE) --no-print-directory $(FLOW_CI_TARGET),@echo "flow/flow.mk names no CI target"; exit 1)
