@@ -164,6 +164,23 @@ module cfg_engine
     end
   end
 
+  // First valid leg of each instrument group, {found, leg} for group g in
+  // bits [3g+2:3g]. It goes into word 3 so that the fetch can address the
+  // first round straight from the definition table's output.
+  logic [11:0] group_first;
+
+  always_comb begin
+    group_first = 12'd0;
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 3; j >= 0; j--) begin
+        if (priceable & staging[j/2][32*(j%2) + LEG_VALID]
+            & (staging[j/2][32*(j%2) + LEG_INSTRUMENT_LSB + 4 +: 2] == 2'(g))) begin
+          group_first[3*g +: 3] = {1'b1, 2'(j)};
+        end
+      end
+    end
+  end
+
   // reciprocal floor(2^50 / D), one quotient bit per cycle from bit 50 down
   logic [5:0]  divide_step;
   logic [16:0] remainder;
@@ -193,6 +210,15 @@ module cfg_engine
   logic [63:0] read_result;
   logic        read_error;
   logic [63:0] status [2];
+  logic [63:0] definition_word;
+
+  // the group routing in word 3 reads back as zero
+  always_comb begin
+    definition_word = definition_read_data[64*op_address[1:0] +: 64];
+    if (op_address[1:0] == 2'd3) begin
+      definition_word[62:51] = 12'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     case (state)
@@ -208,7 +234,7 @@ module cfg_engine
       end
       LADDER_DATA: read_result <= ladder_data;
       TRIGGER_DATA: read_result <= trigger_read_data;
-      DEFINITION_DATA: read_result <= definition_read_data[64*op_address[1:0] +: 64];
+      DEFINITION_DATA: read_result <= definition_word;
       BOOK_DATA: read_result <= book_read_data;
       default: ;
     endcase
@@ -313,7 +339,7 @@ module cfg_engine
   assign definition_read = state == DEFINITION_READ;
   assign definition_write = state == COMMIT;
   assign definition_spread = (state == COMMIT) ? op_spread : op_address[7:2];
-  assign definition_data = {priceable, 12'd0, (divisor == 16'd0) ? 51'd0 : quotient, staging[2], staging[1], staging[0]};
+  assign definition_data = {priceable, group_first, (divisor == 16'd0) ? 51'd0 : quotient, staging[2], staging[1], staging[0]};
   assign commit_valid = state == COMMIT;
   assign commit_spread = op_spread;
 
