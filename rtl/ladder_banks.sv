@@ -41,10 +41,12 @@ module ladder_banks (
   logic [7:0]  busy;
   logic [7:0]  read_en;
   logic [7:0]  write_en;
+  logic [7:0]  other_address [8];
   logic [7:0]  address [8];
   logic [63:0] read_data [8];
 
-  // arbitration
+  // Arbitration. The fetch request can come straight from the definition
+  // table's output, so it passes only the last select in front of the pins.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       cfg_hit[b] = cfg_read & (cfg_bank == 3'(b));
@@ -53,14 +55,13 @@ module ladder_banks (
       write_en[b] = clear_write | ingress_hit[b];
       read_en[b] = ~write_en[b] & (cfg_hit[b] | fetch_valid & fetch_banks[b]);
       if (clear_write) begin
-        address[b] = clear_address;
+        other_address[b] = clear_address;
       end else if (cfg_hit[b]) begin
-        address[b] = cfg_address;
-      end else if (ingress_hit[b]) begin
-        address[b] = ingress_address;
+        other_address[b] = cfg_address;
       end else begin
-        address[b] = fetch_address[8*b +: 8];
+        other_address[b] = ingress_address;
       end
+      address[b] = busy[b] ? other_address[b] : fetch_address[8*b +: 8];
     end
   end
 

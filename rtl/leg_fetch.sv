@@ -5,10 +5,12 @@
 // cycles, ranked by leg number. A cycle is issued only when all of its banks
 // are granted, so both lanes always see the same level timing. The routing of
 // a definition is decoded when it arrives from the table, and the bank
-// requests of each cycle are formed in the cycle before and registered, which
-// keeps the logic in front of the banks short. The job pulse and the crossbar
-// selects travel with the reads and reach the lanes with the level data,
-// three cycles after the read.
+// requests of each later cycle are formed in the cycle before and registered,
+// which keeps the logic in front of the banks short. A job that finds the
+// fetch idle issues its first read straight from the table output, using the
+// first leg of each group that the commit stored in word 3. The job pulse and
+// the crossbar selects travel with the reads and reach the lanes with the
+// level data, three cycles after the read.
 module leg_fetch
   import seamount_pkg::*;
 (
@@ -120,6 +122,38 @@ module leg_fetch
     return {|reads, banks, addresses};
   endfunction
 
+  // First read of a job, from the table output. Word 3 holds {found, leg}
+  // for each group, so a bank only selects the instrument of one leg.
+  localparam int GROUP_FIRST_LSB = 192 + 51;
+
+  function automatic logic [72:0] first_request_of(input logic [255:0] words);
+    logic [3:0]  found;
+    logic [1:0]  leg;
+    logic [3:0]  low;
+    logic        sell;
+    logic [7:0]  banks;
+    logic [63:0] addresses;
+    banks = 8'd0;
+    addresses = 64'd0;
+    for (int g = 0; g < 4; g++) begin
+      found[g] = words[GROUP_FIRST_LSB + 3*g + 2];
+      leg = words[GROUP_FIRST_LSB + 3*g +: 2];
+      low = 4'd0;
+      sell = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (leg == 2'(j)) begin
+          low = words[32*j + LEG_INSTRUMENT_LSB +: 4];
+          sell = words[32*j + LEG_SELL];
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        banks[2*g + s] = found[g] & ((PRICING_LANES == 2) | (sell == s[0]));
+        addresses[8*(2*g + s) +: 8] = {low, 4'd0};
+      end
+    end
+    return {|found, banks, addresses};
+  endfunction
+
   // job state
   logic               busy;
   logic               waiting;
@@ -131,16 +165,34 @@ module leg_fetch
   logic [ROUTE_W-1:0] route_held;
 
   logic               starting;
+  logic               direct;
   logic               active;
   logic [ROUTE_W-1:0] route;
+  logic [ROUTE_W-1:0] route_waiting_next;
   logic [3:0]         reads_now;
   logic               last_round;
+  logic               held_valid;
+  logic [7:0]         held_banks;
+  logic [63:0]        held_address;
+  logic [72:0]        request;
 
-  assign starting = ~busy & waiting;
+  // A definition never arrives while another one waits, so one that finds
+  // the fetch idle starts at once.
+  assign starting = ~busy & (waiting | definition_valid);
+  assign direct = ~busy & definition_valid;
   assign active = busy | starting;
-  assign route = busy ? route_held : route_waiting;
+  assign route_waiting_next = definition_valid ? route_of(read_data) : route_waiting;
+  assign route = busy ? route_held : route_waiting_next;
   assign reads_now = reads_of(route, round, active);
-  assign last_round = round == route[1:0];
+
+  // Only a busy job can be at level 3, where the round matters, so the held
+  // routing decides it.
+  assign last_round = round == route_held[1:0];
+
+  assign request = direct ? first_request_of(read_data) : {held_valid, held_banks, held_address};
+  assign fetch_valid = request[72];
+  assign fetch_banks = request[71:64];
+  assign fetch_address = request[63:0];
 
   // A job without levels still takes its four cycles, so the lane, which
   // ends such a job three cycles after its pulse, keeps the usual spacing.
@@ -154,41 +206,48 @@ module leg_fetch
 
   // Next state. Everything that follows a granted read is formed without the
   // grant, which only picks between the advanced and the held request at the
-  // end, because the grant arrives late from the bank arbitration.
+  // end, because the grant arrives late from the bank arbitration. Within a
+  // round the next read goes to the same banks one level down, so only the
+  // change of round, side or job forms a request from the routing.
   logic               busy_next;
   logic               waiting_next;
   logic [1:0]         round_next;
   logic [1:0]         level_next;
   logic               side_next;
   logic               first_next;
-  logic [ROUTE_W-1:0] route_waiting_next;
   logic [ROUTE_W-1:0] route_held_next;
   logic               done_if_advanced;
   logic [1:0]         round_advanced;
   logic               side_advanced;
+  logic [72:0]        request_down;
   logic [72:0]        request_advanced;
-  logic [72:0]        request_idle;
   logic [72:0]        request_next;
 
   assign done_if_advanced = (level == 2'd3) & last_round & (PRICING_LANES == 2 | side);
   assign round_advanced = (level != 2'd3) ? round : (last_round ? 2'd0 : round + 2'd1);
   assign side_advanced = ((level == 2'd3) & last_round) ? ~side & (PRICING_LANES == 1) : side;
-  assign route_waiting_next = definition_valid ? route_of(read_data) : route_waiting;
-  assign route_held_next = starting ? route_waiting : route_held;
+  assign route_held_next = starting ? route : route_held;
   assign waiting_next = (waiting | definition_valid) & ~starting;
 
-  assign request_advanced = request_of(done_if_advanced ? route_waiting_next : route_held_next,
-                                       round_advanced, level + 2'd1, side_advanced,
+  always_comb begin
+    request_down = request;
+    for (int b = 0; b < 8; b++) begin
+      request_down[8*b +: 2] = level + 2'd1;
+    end
+  end
+
+  assign request_advanced = (level != 2'd3) ? request_down
+                          : request_of(done_if_advanced ? route_waiting_next : route_held,
+                                       round_advanced, 2'd0, side_advanced,
                                        ~done_if_advanced | waiting_next);
-  assign request_idle = request_of(route_waiting_next, 2'd0, 2'd0, 1'b0, waiting_next);
 
   always_comb begin
     if (advance) begin
       request_next = request_advanced;
     end else if (active) begin
-      request_next = {fetch_valid, fetch_banks, fetch_address};
+      request_next = request;
     end else begin
-      request_next = request_idle;
+      request_next = 73'd0;
     end
   end
 
@@ -206,7 +265,7 @@ module leg_fetch
       level <= 2'd0;
       side <= 1'b0;
       first <= 1'b1;
-      fetch_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
       busy <= busy_next;
       waiting <= waiting_next;
@@ -214,19 +273,19 @@ module leg_fetch
       level <= level_next;
       side <= side_next;
       first <= first_next;
-      fetch_valid <= request_next[72];
+      held_valid <= request_next[72];
     end
   end
 
   always_ff @(posedge clk) begin
     route_waiting <= route_waiting_next;
     route_held <= route_held_next;
-    fetch_banks <= request_next[71:64];
-    fetch_address <= request_next[63:0];
+    held_banks <= request_next[71:64];
+    held_address <= request_next[63:0];
   end
 
-  // The next definition is registered two cycles after its dispatch and
-  // waits there while a read of this job is refused.
+  // The next definition arrives in the cycle after its dispatch. It waits in
+  // a register only while this job still has a read to issue.
   assign engine_ready = ~waiting & ~definition_valid
                       & (~busy | level[1] & last_round & (PRICING_LANES == 2 | side));
 
