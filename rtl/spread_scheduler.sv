@@ -1,9 +1,11 @@
 // Spread scheduler.
 // A 64-bit pending vector collects the spreads that trigger entries and
 // definition commits set. The pick is round-robin from the spread after the
-// last dispatch and works on the registered vector only, so a trigger entry
-// is picked in the cycle after it arrives. A set that meets the clear of the
-// same bit leaves it set.
+// last dispatch, over the pending vector and the trigger entry arriving from
+// the table, so an update can be dispatched in the cycle its entry arrives.
+// The dispatch clears its bit even when that entry sets it again, because
+// the ladder write behind the entry was issued a cycle earlier and the fetch
+// of the dispatched spread reads after it.
 module spread_scheduler (
   input  logic        clk,
   input  logic        rst,
@@ -24,8 +26,13 @@ module spread_scheduler (
 
   logic [63:0] pending;
   logic [63:0] after_last;
+  logic [63:0] triggered;
+  logic [63:0] candidates;
   logic [63:0] set_bits;
   logic [63:0] clear_bits;
+
+  assign triggered = trigger_valid ? trigger_spreads : 64'd0;
+  assign candidates = pending | triggered;
 
   // both halves of the round-robin pick in parallel
   logic [5:0] first_after;
@@ -34,13 +41,13 @@ module spread_scheduler (
   logic       any;
 
   first_set u_first_after (
-    .bits  (pending & after_last),
+    .bits  (candidates & after_last),
     .found (any_after),
     .index (first_after)
   );
 
   first_set u_first_any (
-    .bits  (pending),
+    .bits  (candidates),
     .found (any),
     .index (first_any)
   );
@@ -54,7 +61,7 @@ module spread_scheduler (
     if (dispatch) begin
       clear_bits[dispatch_spread] = 1'b1;
     end
-    set_bits = trigger_valid ? trigger_spreads : 64'd0;
+    set_bits = triggered;
     if (commit_valid) begin
       set_bits[commit_spread] = 1'b1;
     end
@@ -64,7 +71,7 @@ module spread_scheduler (
     if (rst) begin
       pending <= 64'd0;
     end else begin
-      pending <= (pending & ~clear_bits) | set_bits;
+      pending <= (pending | set_bits) & ~clear_bits;
     end
   end
 
