@@ -227,11 +227,15 @@ module quote_out
     end
   end
 
-  // quote port, popped on the port handshake itself
+  // Quote port, popped on the port handshake itself. quote_ready only
+  // enables the load, and the choice of the next beat is made without it,
+  // because the port leaves little of the cycle.
   logic         quote_waiting;
   logic [123:0] quote_next;
   logic         in_packet;
   logic         output_free;
+  logic         response_next;
+  logic         quote_allowed;
   logic         load_quote;
   logic         output_response;
   logic         output_valid;
@@ -239,9 +243,11 @@ module quote_out
   assign quote_waiting = quote_ptr != write_ptr;
   assign quote_next = quote_waiting ? quote_stored : beat;
   assign output_free = ~output_valid | quote_ready;
-  assign load_response = output_free & response_pending & ~in_packet;
-  assign load_quote = output_free & ~load_response & (quote_waiting | pair)
-                    & ~(~in_packet & readback_waiting & ~output_response);
+  assign response_next = response_pending & ~in_packet;
+  assign quote_allowed = ~response_next & (quote_waiting | pair)
+                       & ~(~in_packet & readback_waiting & ~output_response);
+  assign load_response = output_free & response_next;
+  assign load_quote = output_free & quote_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,10 +268,8 @@ module quote_out
   end
 
   always_ff @(posedge clk) begin
-    if (load_response) begin
-      quote_data <= response_held;
-    end else if (load_quote) begin
-      quote_data <= {BEAT_QUOTE, quote_next};
+    if (output_free & (response_next | quote_allowed)) begin
+      quote_data <= response_next ? response_held : {BEAT_QUOTE, quote_next};
     end
   end
 
