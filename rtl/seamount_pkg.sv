@@ -2,7 +2,7 @@
 package seamount_pkg;
 
   // pricing lanes: 2 price both sides at once, 1 prices bid then ask
-  parameter int PRICING_LANES = 2;
+  parameter int PRICING_LANES = 1;
 
   // update stream beat types
   localparam logic [3:0] BEAT_BOOK_UPDATE = 4'd1;
