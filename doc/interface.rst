@@ -228,7 +228,7 @@ Entries
    * - 3 ``[50:0]``
      - reciprocal, floor(2^50 / D), or 0 when D is 0 (formed at commit)
    * - 3 ``[62:51]``
-     - 0
+     - read as 0 (the table keeps fetch hints here, formed at commit)
    * - 3 ``[63]``
      - priceable (formed at commit)
 
@@ -441,7 +441,11 @@ Scheduling and ordering
 A 64-bit pending vector holds the spreads waiting to be priced. The
 scheduler dispatches the first pending spread at or after the one following
 the last dispatched spread, wrapping at 63. After a reset the search starts at spread 0. Dispatch clears its pending bit.
-A set and a clear of the same bit in one cycle leave it set.
+A dispatch clears the bit of its spread even when a trigger entry sets that
+bit in the same cycle, because the ladder write behind that entry was issued a
+cycle earlier and the fetch reads after it. A set in any later cycle leaves
+the spread pending, so it is priced again. Dispatch is held in the cycle of a
+definition commit, so a commit always leaves its spread pending.
 
 Where requests meet on one resource the outcome is fixed as follows.
 
@@ -458,7 +462,9 @@ Where requests meet on one resource the outcome is fixed as follows.
        waited four cycles in a row takes its bank in the next cycle, and the
        ingress holds the conflicting write back.
    * - Trigger set against dispatch of one spread
-     - The spread stays pending and is priced again.
+     - In the same cycle, the dispatch clears the bit and its fetch sees the
+       new ladder. In a later cycle, the spread stays pending and is priced
+       again.
    * - Definition commit against dispatch of the same spread
      - A spread already dispatched is priced with the definition it read.
        The commit sets the spread pending, so the new definition is priced
