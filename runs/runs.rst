@@ -36,3 +36,11 @@ Runs
      - not run
      - not run
      - cells 12,075 um2, SLVT 15.5% of 81,047 cells
+   * - `One pricing lane <placement_one_lane.rst>`_
+     - detailed placement
+     - +51.3 ps at 1149 ps, +13.3 ps at 1111 ps
+     - 0 ps
+     - not run
+     - 0.100 (global placement)
+     - not run
+     - core 32,841 um2, cells 17,842 um2 placed
