@@ -43,4 +43,4 @@ Runs
      - not run
      - 0.100 (global placement)
      - not run
-     - core 32,841 um2, cells 17,842 um2 placed
+     - core 32,841 um2, cells and macros 17,842 um2 placed
