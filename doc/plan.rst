@@ -23,13 +23,14 @@ Beats enter at the west edge into the ingress, which writes book updates into
 the ladder banks and reads the trigger table to mark spreads pending. The
 scheduler picks a pending spread, its definition is read from the definition
 table, and the leg fetch reads four levels of each leg from the ladder banks.
-The crossbar hands each level to its leg slot in one of two pricing lanes,
-one for the bid and one for the ask. The lanes' results go to the book writer,
-which keeps them in the two book banks, and to the quote output, which sends
-them from the east edge. The host port at the north edge reads a snapshot of
-one spread's book across the clock boundary. The configuration engine sits
-beside the ingress and reaches every table, and it clears all twelve SRAMs
-after a core reset.
+The crossbar hands each level to its leg slot in the pricing lane, which
+prices the bid side of the spread and then the ask side. The lane's results
+are paired by level in the quote output and go into one output FIFO, which
+feeds both the quote port at the east edge and the book writer that keeps the
+two book banks. The host port at the north edge reads a snapshot of one
+spread's book across the clock boundary. The configuration engine sits beside
+the ingress and reaches every table, and it clears all twelve SRAMs after a
+core reset.
 
 Each unit is one module in one file. SRAMs, clock gates and synchronizers sit
 behind wrappers (``sram_256x64``, ``sram_128x64``, ``sram_64x256``,
@@ -45,30 +46,32 @@ behind wrappers (``sram_256x64``, ``sram_128x64``, ``sram_64x256``,
      - Storage
    * - ``upd_ingress``
      - ``u_ingress``
-     - Registers and decodes each beat, writes book updates into the
-       ladder, reads the trigger entry for updates to levels 0 to 3, passes
-       configuration beats on in stream order, drives ``upd_ready``
+     - Queues and decodes each beat, writes book updates into the ladder,
+       reads the trigger entry for updates to levels 0 to 3, passes
+       configuration beats on one at a time in stream order, drives
+       ``upd_ready``
      - trigger table, one ``fakeram7_128x64``
    * - ``ladder_banks``
      - ``u_ladder``
      - Eight banks, bank {instrument[5:4], side}, address
        {instrument[3:0], level}. Each bank arbitrates clear, configuration,
        ingress write and fetch read in that order, with the fetch's
-       starvation rule
+       starvation rule, and registers its output in its channel
      - eight ``fakeram_256x64``
    * - ``spread_scheduler``
      - ``u_scheduler``
-     - 64-bit pending vector, round-robin pick, dispatch when the lanes and
-       the output credit allow
+     - 64-bit pending vector, round-robin pick over the vector and the
+       arriving trigger entry, dispatch when the lane and the output credit
+       allow
      - flops
    * - ``def_table``
      - ``u_def``
-     - Definition table, read once at dispatch into a 256-bit register and
-       written by commits
+     - Definition table, read at dispatch. Its output feeds the first bank
+       read and is then held in a 256-bit register. Written by commits
      - one ``fakeram7_64x256``
    * - ``leg_fetch``
      - ``u_fetch``
-     - Bank and address of each leg for each lane, four levels per leg,
+     - Bank and address of each leg for each side, four levels per leg,
        extra rounds when legs share a group, waits on bank conflicts
      - flops
    * - ``leg_crossbar``
@@ -76,18 +79,24 @@ behind wrappers (``sram_256x64``, ``sram_128x64``, ``sram_64x256``,
      - Eight registered bank outputs to the four leg slots of each lane
      - flops and muxes
    * - ``pricing_lane``
-     - ``u_lane0``, ``u_lane1``
-     - Level file, weighted prices, lot counts, fold, allocator, sum and
-       exact rounding
+     - ``u_lane0`` (and ``u_lane1`` with two lanes)
+     - Contract totals, lot-count dividers, weighted prices, level file,
+       allocator, sum and exact rounding
      - flops
-   * - ``book_writer``
-     - ``u_book``
-     - Writes four levels per side, serves snapshots and book read-backs
-     - two ``fakeram_256x64`` (bid, ask)
    * - ``quote_out``
      - ``u_quote``
      - Pairs bid and ask levels into quote beats, output FIFO and its
        credit, read-back responses
+     - flops
+   * - ``book_writer``
+     - ``u_book``
+     - Writes four levels per side from the output FIFO, serves snapshot
+       and configuration reads
+     - two ``fakeram_256x64`` (bid, ask)
+   * - ``snapshot_engine``
+     - ``u_snapshot``
+     - Core side of the snapshot handshake, loads the 512-bit snapshot
+       register from the book banks
      - flops
    * - ``host_port``
      - ``u_host``
@@ -99,41 +108,47 @@ behind wrappers (``sram_256x64``, ``sram_128x64``, ``sram_64x256``,
        table clear after reset, status counters
      - flops
 
-The number of lanes is ``PRICING_LANES`` in ``seamount_pkg`` (1 or 2,
-default 2). With one lane, ``u_lane0`` prices the bid and then the ask of
-each spread.
+The number of lanes is ``PRICING_LANES`` in ``seamount_pkg``, set to 1 (see
+`Size`_). The RTL still builds with 2, in which case ``u_lane0`` prices the
+bid and ``u_lane1`` the ask.
 
 Data flow
 ---------
 
 Take a 3:2:1 crack, spread 5, that sells crude (instrument 2) and buys RBOB
 (instrument 17) and heating oil (instrument 33). The three legs lie in groups
-0, 1 and 2. An RBOB bid update at level 0 is accepted in cycle 0. The ingress
-registers it in cycle 1, writes the price and quantity into the group 1 bid
-bank at address {1, 0} and reads trigger entry {17, bid}, whose bit 5 is set.
-In cycle 2 that entry is ORed into the pending vector and the scheduler
-picks spread 5, and the definition table read is issued in the same cycle.
+0, 1 and 2. An RBOB bid update at level 0 is accepted in cycle 0 and
+registered in the ingress. In cycle 1 the ingress writes the price and
+quantity into the group 1 bid bank at address {1, 0} and reads trigger entry
+{17, bid}, whose bit 5 is set. In cycle 2 the scheduler picks from the
+pending vector ORed with that entry, dispatches spread 5 and issues the
+definition table read. The dispatch clears bit 5 even though the entry sets it
+in the same cycle. That is safe because the fetch reads after the ladder write
+behind the entry.
 
-With the definition in hand, the fetch addresses level 0 of every leg. The
-bid lane reads RBOB and heating oil from the group 1 and group 2 bid banks
-and crude from the group 0 ask bank, because a sell leg contributes its ask
-side to the implied bid. The ask lane reads the three other banks. The bank
-outputs are registered in the channel beside each bank pair and again in the
-crossbar, and the lanes receive level 0 three cycles after the read is
-issued. Levels 1 to 3 follow one per cycle.
+The definition arrives in cycle 3, and the fetch issues level 0 of every leg
+straight from the table's output. To keep that path short, the commit stores
+the first valid leg of each instrument group in word 3 bits [62:51], so the
+bank addresses need no search over the legs. The bid side reads RBOB and
+heating oil from the group 1 and group 2 bid banks and crude from the group 0
+ask bank, because a sell leg contributes its ask side to the implied bid.
+Levels 1 to 3 follow one per cycle, and then the ask side reads the three
+other banks for four cycles. The bank outputs are registered in the channel
+beside each bank pair and again in the crossbar, and the lane receives each
+level three cycles after its read is issued.
 
-Each lane forms the weighted price and the lot count of every level as it
-arrives, folds the leftover contracts of each level into the next, and walks
-the four implied levels once the last level is folded. Level k of both sides
-goes to the book banks at address {5, k} and into the output FIFO, and
-``quote_out`` presents beat k as soon as level k exists on both sides. The
-whole path is 24 cycles (`Cycle plan`_).
+The lane forms the lot count and the weighted price of every level as it
+arrives, and walks the four implied levels once the side's last level is in.
+``quote_out`` holds the bid levels until the ask level of the same index
+arrives, and puts each pair into the output FIFO as one quote beat. Beat k is
+presented on the port, and the book writer writes level k of both sides at
+address {5, k}. The whole path is 24 cycles (`Cycle plan`_).
 
-Configuration beats follow the same ingress in stream order. Writes reach
-their table through ``cfg_engine``, and read-back responses go out on the
-quote stream between packets. A host snapshot is loaded from the book banks
-between spreads into a 512-bit register that the host side then sends as four
-beats.
+Configuration beats follow the same ingress in stream order, one at a time.
+Writes reach their table through ``cfg_engine``, and read-back responses go
+out on the quote stream between packets. A host snapshot is loaded from the
+book banks between the book writes of two spreads into a 512-bit register
+that the host side then sends as four beats.
 
 Pricing lane
 ------------
@@ -141,29 +156,38 @@ Pricing lane
 The lane computes exactly what *Seamount-IPE interface*, section Pricing,
 states. Its hardware is as follows.
 
-Each of the four leg slots has a multiplier for the weighted price (signed
-32-bit price times unsigned 16-bit weight, two stages) and a divider for the
-lot count (cumulative quantity over contracts per spread lot, five stages).
-The contracts per lot are the leg's ratio times the lot multiple, formed at
-dispatch. The fold takes the difference of successive lot counts, marks a
-non-empty level with a folded count of zero as skipped and ends the leg at
-its first empty level. The allocator step takes the smallest remaining count
-of the valid legs, subtracts it from each and moves every leg that reaches
-zero to its next level that is not skipped. That step is one cycle because
-each step's counts feed the next.
+Each of the four leg slots keeps a running total of the leg's contracts over
+levels 0 to 3. The total stops growing at the leg's first empty level, so
+later levels add no lot and the walk ends there. A divider turns the total
+into the cumulative lot count A = floor(C / c), where the contracts per lot c
+are the leg's ratio times the lot multiple, formed at dispatch. The divider
+has 13 restoring radix-4 rows, each comparing with one, two and three times c
+at once, and is cut into four stages of 4, 3, 3 and 3 rows. The weighted price
+(signed 32-bit price times unsigned 16-bit weight) is formed in the last
+divider stage, from a weight registered a stage ahead. Both results go into a
+level file of two banks, so that one job fills a bank while the allocator
+walks the other, and a new job can arrive every 4 cycles.
 
-The sum of the four terms is divided by the tick divisor D without a divider.
-``cfg_engine`` forms the reciprocal floor(2^50 / D) at commit and stores it
-in definition word 3, and the lane multiplies the magnitude of the sum by it
-and makes one remainder correction. The magnitude of the sum is below 2^49,
-so the estimate is at most one low and a single correction is exact. The
-floor for the bid and the ceiling for the ask then follow from the sign and
-the remainder, and the result is saturated to 32 bits.
+The allocator keeps the lots taken so far rather than a count per leg. A
+leg's current level is its first level whose cumulative count exceeds the
+lots taken, which moves exhausted legs on and passes over the levels that a
+fold would skip. Each step takes the smallest current count of the valid legs
+as the new total taken and sums the four weighted prices at the current
+levels. That step is one cycle because each step's total feeds the next. The
+lots of a step are the difference of two totals, formed behind the step
+register.
 
-A job that is not priceable gets no levels and gives four empty results.
-A level file holds the levels of two jobs, so a new job can arrive every 4
-cycles while the previous one is still being walked. Its registers sit
-behind clock gates.
+The sum is divided by the tick divisor D without a divider. ``cfg_engine``
+forms the reciprocal floor(2^50 / D) at commit, one quotient bit per cycle,
+and stores it in definition word 3. The first rounding stage estimates the
+quotient as the sum times the reciprocal, shifted down by 50. The second
+stage forms the remainder, corrects the estimate by one where needed, rounds
+up for the ask where the remainder is not zero and saturates the result to
+32 bits.
+
+A job that is not priceable gets no levels and gives four empty results, at
+the same latency as a job whose levels came back to back. The job registers
+and every level file entry sit behind clock gates.
 
 Field widths
 ------------
@@ -203,8 +227,9 @@ Field widths
      - Four terms, abs(S) < 2^49.
    * - Reciprocal
      - 51
-     - floor(2^50 / D) is 2^50 at D = 1. The scale 2^50 is more than twice
-       abs(S), which keeps the quotient estimate at most one low.
+     - floor(2^50 / D) is 2^50 at D = 1. The reciprocal is less than one
+       below 2^50 / D, and abs(S) is below half of 2^50, so its error moves
+       the quotient by less than one half.
    * - Cumulative quantity C
      - 26
      - Four levels of at most 2^24 - 1 contracts.
@@ -221,9 +246,11 @@ Field widths
      - Book and quote field. S / D can reach 2^49, so the result is
        saturated and flagged.
 
-The rounding multiply is the largest single block in a lane (49 by 51 bits,
-of which only the bits above 2^50 are kept), which is why rounding takes two
-stages.
+The rounding multiply is the largest single block in the lane. It is split
+into two products: the whole sum times the upper 26 bits of the reciprocal,
+and the sum without its low 23 bits times the lower 25 bits. The cut loses
+less than 0.25, which with the reciprocal's error keeps the estimate within
+one of the floor, so one correction is exact and rounding takes two stages.
 
 Cycle plan
 ----------
@@ -231,71 +258,97 @@ Cycle plan
 Latency counts from the cycle in which ``upd_valid`` and ``upd_ready`` are
 both high (cycle 0) to the cycle in which the last beat of the resulting quote
 packet is presented with ``quote_ready`` high. The specification's limit is
-24 cycles with an idle engine, two lanes and no shared group.
+24 cycles with an idle engine and no shared group. The table was measured in
+simulation on an isolated update with one lane.
 
-The figures below are the plan's. They stand until the cycle table measured
-on the RTL is entered here, and the workload run's
-``FIGURE quote_latency_cycles`` checks the total.
-
-.. list-table:: Cycle plan, two lanes, idle engine, no shared group (plan figures)
+.. list-table:: Cycle table, one lane, idle engine, no shared group
    :header-rows: 1
    :widths: 16 84
 
    * - Cycle
      - Step
    * - 0
-     - Update accepted on the port
+     - Update accepted on the port and registered in the ingress
    * - 1
-     - Ingress register, ladder write and trigger read issued
+     - Ladder write and trigger read issued
    * - 2
-     - Trigger entry ORed into pending and picked, definition read issued
+     - Trigger entry arrives, pick over the pending vector and the entry,
+       dispatch, definition read issued
    * - 3
-     - Definition data, leg addresses, bank reads of level 0 issued
+     - Definition data, level 0 bank reads issued from the table output
    * - 4
-     - Bank output register in the channel
+     - Bank output register in the channel, level 1 reads
    * - 5
-     - Crossbar register
-   * - 6 to 9
-     - Levels 0 to 3 enter the lanes, one per cycle
-   * - 7 to 14
-     - Weighted prices (2 stages) and lot counts (5 stages), level 3's lot
-       count done in cycle 14
-   * - 15
-     - Fold of level 3
+     - Crossbar register, level 2 reads
+   * - 6
+     - Bid level 0 reaches the lane, level 3 reads
+   * - 7 to 10
+     - Ask reads of levels 0 to 3, bid level 3 reaches the lane in cycle 9
+   * - 9 to 12
+     - Divider stages of bid level 3, its weighted price in cycle 12
+   * - 10 to 13
+     - Ask levels 0 to 3 reach the lane
+   * - 13
+     - Allocator step 0 of the bid side and its sum
+   * - 14 and 15
+     - Rounding of bid level 0
    * - 16 to 19
-     - Allocator steps 0 to 3
-   * - 17 to 22
-     - Sum (1 stage) and exact rounding (2 stages) of each step, level k
-       leaves the lane in cycle 20 + k
+     - Bid levels 0 to 3 leave the lane and wait in ``quote_out``
+   * - 20 to 23
+     - Ask levels 0 to 3 leave the lane, each paired with its bid level
+       into a quote beat
    * - 21 to 24
-     - Book write of level k and quote beat k presented in cycle 21 + k
+     - Quote beats 0 to 3 presented
 
-The lane's latency from its last level to its level-0 result is 11 cycles in
-this plan. The allocator starts only once the job's last level is folded, so
+The lane's latency from a side's last level to its level-0 result is 7 cycles:
+four divider stages, the allocator step with its sum, and two rounding stages.
+The allocator starts only once the side's last level is in the level file, so
 the latency is the same for every job. A leg whose levels 0 to 2 are all
 skipped therefore costs nothing extra. That late-start case is the reason the
 walk waits for the last level rather than starting on the first.
 
-There is no spare cycle. A third rounding stage, or a sixth divider stage,
-must be paid for elsewhere in the table. With ``PRICING_LANES`` = 1 the ask
-job's levels enter the lane in cycles 10 to 13 and the last beat would come
-in cycle 28, so one lane can be chosen only with a table 4 cycles shorter
-(for example the trigger entry feeding the pick directly and the leg
-addresses taken from the definition table's output).
+The workload run reports ``FIGURE quote_latency_cycles`` 24, exactly the
+limit, so there is no spare cycle. An earlier table reached 24 only with two
+lanes. One lane fits because two cycles were taken out in front of the lane:
+the scheduler picks from the trigger entry as it arrives, and the first bank
+read comes from the definition table's output. Removing the bank output
+register in the channel would give one more cycle, but it would put the SRAM's
+clock-to-output on the crossbar path, and it has not been done. With two lanes
+both sides are read in cycles 3 to 6 and the last beat is presented in cycle
+20.
 
 Throughput and contention
 -------------------------
 
-Each lane reads one level of each of its legs per cycle. With the legs in
-four different groups the bid lane and the ask lane read eight different
-banks, so both sides of a spread are fetched in 4 cycles and the engine
-prices one spread every 4 cycles while it has work. With one lane the two
-sides take turns and the rate is one spread every 8 cycles. The
-specification's goal is the product of the two, at most 8 lane cycles per
-spread.
+The lane reads one level of each leg per cycle. With the legs in four
+different groups one side is fetched in 4 cycles, and the lane prices the bid
+side and then the ask side, so the engine prices one spread every 8 cycles
+while it has work. The specification's goal is the product of the rate and
+the number of lanes, at most 8 lane cycles per spread. Two lanes would read
+both sides at once, one spread every 4 cycles.
 
-At that rate every ladder bank, both book banks and the quote stream are busy
-in every cycle, so any other user of them costs the engine time:
+The workload run measures the rate on a backlog of spreads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Workload phase
+     - Figure
+     - Cycles per spread
+   * - Backlog without ladder writes
+     - ``spread_cycles``
+     - 8.000
+   * - Sustained ladder updates
+     - ``spread_cycles_updates``
+     - 12.868
+   * - Backlog with snapshots running
+     - ``spread_cycles_snapshots``
+     - 8.000
+
+The rate under updates depends on the random stream of the run (the
+four-state simulator's run of the same bench gave 13.475). Other users of the
+banks and the quote stream cost the engine time as follows:
 
 .. list-table::
    :header-rows: 1
@@ -304,38 +357,41 @@ in every cycle, so any other user of them costs the engine time:
    * - Contention
      - Cost
    * - Legs sharing a group
-     - One extra fetch round of 4 cycles for each further leg in the most
-       crowded group. With all four legs in one group a spread takes 16
-       cycles and its latency becomes 36 cycles (24 plus three rounds).
+     - One extra fetch round of 4 cycles on each side for each further leg
+       in the most crowded group. With all four legs in one group a spread
+       takes 32 cycles and its last beat comes in cycle 48, as the cases run
+       measures (16 cycles a spread with two legs in one group).
    * - Ladder write on a bank being fetched
-     - One cycle. A fetch that has waited four cycles in a row takes the
-       next cycle, and the ingress lowers ``upd_ready`` early enough to hold
-       the conflicting write back.
+     - One cycle. A fetch that has been refused four cycles in a row takes
+       the next cycle, and the ingress holds the conflicting write back.
    * - Configuration access to a table
-     - The access takes the port and pricing waits for it.
+     - The access takes the port and pricing waits for it. A definition
+       commit holds dispatch for one cycle, so the commit leaves its spread
+       pending, and holds the update stream for about 55 cycles while the
+       reciprocal is formed.
    * - Host snapshot
-     - Four cycles of book reads between spreads, taken from dispatch. Book
-       writes pass through a small buffer, so the lanes themselves never
-       wait.
+     - Four cycles of book reads after a spread's level 3 write, while the
+       book writes wait in the output FIFO. With one lane the book banks are
+       free half of the time, so snapshots cost the engine nothing. With two
+       lanes each costs 4 cycles.
    * - Read-back response
      - One beat on the quote stream, sent after at most one further quote
-       packet.
+       packet. The read holds the stream and the dispatch until its response
+       is loaded.
    * - ``quote_ready`` low
      - The output FIFO fills and the credit check stops dispatch.
 
-The lanes never stall. The scheduler dispatches a spread only when the output
-FIFO has room for its four beats on top of every beat already in flight,
-using a registered copy of the FIFO level. A spread's credit is taken at
-dispatch in cycle 2 and returned as its beats leave in cycles 21 to 24, so at
-full rate five spreads are in flight when the sixth is dispatched. The FIFO
-must therefore hold at least 24 beats to sustain one spread every 4 cycles
-with ``quote_ready`` high. A smaller FIFO lowers the rate but stays correct.
-The output FIFO pops on the port handshake itself, not on the registered
-``quote_ready``.
-
-The workload run reports the rate in a backlogged phase without ladder writes
-(``FIGURE spread_cycles``), and beside it the rate under sustained updates and
-with snapshots running.
+The lane never stalls. The output FIFO has two readers, the quote port and
+the book writer, and an entry is free once both have taken it. A dispatch
+reserves four entries, and each reservation turns into a held entry when its
+quote beat enters the FIFO. The scheduler dispatches only when four entries
+are free beyond those held and reserved. With one lane a spread holds its
+entries from dispatch in cycle 2 to its last beat in cycle 24, so three
+spreads (12 entries) are in flight at one every 8 cycles. Two lanes keep five
+spreads in flight (18 cycles at one every 4), which is 20 entries, and a
+snapshot holds the book writes back for 4 cycles, which needs 4 more. The FIFO
+has 24 entries to cover both lane counts. It pops on the port handshake
+itself, not on a registered ``quote_ready``.
 
 Resets
 ------
@@ -350,8 +406,8 @@ clock-gate enable, so the flops behind a gate see the reset. No port accepts
 a transfer while the logic behind it is in reset. ``upd_ready`` and
 ``host_req_ready`` are low, and neither output stream presents a beat.
 
-A core reset alone clears the pending vector, counters, pipelines and output
-FIFO. When it ends, ``cfg_engine`` writes zero to every address of all twelve
+A core reset alone clears the pending vector, counters, pipelines, output
+FIFO and definition staging. When it ends, ``cfg_engine`` writes zero to every address of all twelve
 SRAMs over 256 cycles (the depth of the largest) and owns their ports until
 the last address, and ``upd_ready`` stays low until then. The host side sees
 the core as busy through a synchronizer for the whole reset and clear. It
@@ -396,9 +452,9 @@ reset asserted:
        cycles (12.5 ns, more than 10 ``clk`` cycles). The core's
        synchronizer needs the level held for about two ``clk`` cycles.
 
-The four-state reset simulation checks that no control output is unknown
-after reset, and the testbench's reset runs use these minimum lengths, alone
-and together.
+Every bench run fails on a control output that is unknown once the first
+reset has acted, which the four-state simulator can show. The reset runs use
+these minimum lengths, alone and together.
 
 Clocks and timing
 -----------------
@@ -492,7 +548,8 @@ Insertion is at most 350 ps and skew at most 80 ps for both clocks at every
 corner, with no useful skew. The neighbouring decoder and strategy blocks
 share flop-to-flop paths with this block and are balanced to that insertion,
 so the cap is not ours to trade. The ``clk`` root sits at the core centre, fed
-from the pin at the middle of the south edge (about 70 um away), and the tree
+from the pin near the middle of the south edge (about half the core height
+away), and the tree
 is routed on M5 and above with a non-default rule. The SRAM clock pins are
 balanced with the flops. The tree uses LVT buffers, which are unrestricted,
 to stay inside 350 ps. The ``host_clk`` tree is small and local to the host
@@ -504,7 +561,7 @@ common path), which leaves about 960 ps for clock-to-output, logic and setup.
 A path that starts at an SRAM has about 240 ps of clock-to-output (218 ps
 plus the 10% derate, an estimate from typical-only views) and about 50 ps of
 SRAM setup at its end, which is why every bank output is registered in its
-channel before it crosses to the lanes.
+channel before it crosses to the lane.
 
 Crossings
 ~~~~~~~~~
@@ -572,17 +629,17 @@ move cells, and together they may touch at most 3% of the instances (about
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1 in which the standard cells, with
-scan flops, and the macros fill 53% of the core. It is recomputed from the
-first synthesis of the real RTL and frozen with it. The estimate below counts
-52,000 instances at about 0.15 um2 each, with every flop at the size of an
-``SDFHx1`` (1.350 um wide against 1.080 um for ``DFFHQNx1``).
+The outline is computed by the floorplan script from the synthesized
+netlist. Every flop is counted at the size of its scan flop (``SDFHx1`` is
+1.350 um wide against 1.080 um for ``DFFHQNx1``), the cells and the macros
+fill 53% of the core, and the core is about 1.6:1, snapped to whole rows and
+M4 tracks (2.16 um) in height and to 0.108 um in width. The macros are fixed:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Macro
      - Area
    * - Ten ``fakeram_256x64``, 16.72 x 42 um
      - 7,022.4 um2
@@ -590,64 +647,63 @@ first synthesis of the real RTL and frozen with it. The estimate below counts
      - 361.2 um2
    * - One ``fakeram7_64x256``, 33.25 x 46.8 um
      - 1,556.1 um2
-   * - Macros
+   * - All macros
      - 8,939.7 um2
-   * - Standard cells with scan flops (estimate)
-     - 7,800 um2
-   * - Core at 53%
-     - 31,584 um2, 224.8 x 140.5 um at 1.6:1
-   * - Chosen core
-     - 225 x 140 um, 31,500 um2, 53.1%
 
-The core is snapped to the 0.27 um rows and 0.054 um sites. The macros take
-28% of it. Outside them the cells fill about 35% on average, which leaves room
-for the lanes' regions to run near 60% locally.
+The outline is recomputed from the netlist of the one-lane RTL and frozen
+with it. Its figures, and those of the earlier two-lane placements, are in
+the README and in runs/.
 
 Macros stay in R0 or MY, so their M4 pins (all on one side of the macro)
 face a channel or the logic they serve. They sit flush with the core edge
-with a halo of at least 2 um, because rows narrower than 14 um beside a macro
-get no tap cells. For the same reason the bank channels are 15 um wide.
+with a halo of 2.16 um, because rows narrower than 14 um beside a macro get
+no tap cells. For the same reason the bank channels are 15.12 um wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 16 22 62
 
    * - Region
      - Size
      - Contents
    * - West band
-     - 45 x 140 um
-     - Update pins, ``upd_ingress``, trigger table, ``spread_scheduler``,
-       ``cfg_engine``. The definition table sits at the band's east side
-       with its pins facing east into the middle band.
+     - full height, width set so that it and the east region run at the
+       same density
+     - Update pins, ``upd_ingress``, ``spread_scheduler``, ``cfg_engine``.
+       The definition table is flush with the west edge between the bank
+       rows, pins facing east. The trigger table sits at the top of the
+       band against the back of the first north bank, with a tap row to its
+       west.
    * - North row
-     - 105 x 42 um
+     - 101.5 x 42 um
      - The four bid-side ladder banks as two mirrored pairs. The banks of a
-       pair face each other across a 15 um channel (16.72 + 15 + 16.72 um
-       in all), which holds their input muxes, hold cells and output
+       pair face each other across a channel (16.72 + 15.12 + 16.72 um in
+       all), which holds their input muxes, hold cells and output
        registers.
    * - South row
-     - 105 x 42 um
+     - 101.5 x 42 um
      - The four ask-side ladder banks, arranged the same way.
    * - Middle band
-     - 105 x 56 um
-     - ``leg_fetch`` and ``leg_crossbar``, fed straight from the channels,
-       with the bid lane's front end in the north half and the ask lane's in
-       the south half.
+     - 101.5 um wide, the core height less 84 um
+     - ``leg_fetch``, ``leg_crossbar`` and the lane's front end (contract
+       totals, dividers, weighted prices, job registers), fed straight from
+       the channels.
    * - East region
-     - 75 x 140 um
-     - The rest of each lane (bid north, ask south). The bid book bank is
-       flush with the north-east corner and the ask book bank with the
-       south-east, both with pins facing west. ``quote_out`` and the quote
-       pins are on the east edge between them, ``host_port`` and the host
-       pins at the north-east.
+     - the rest of the width
+     - The lane's level file, allocator and rounder, ``quote_out``,
+       ``book_writer``, ``snapshot_engine`` and ``host_port``. The bid
+       book bank is flush with the north-east corner and the ask book bank
+       with the south-east, both with pins facing west.
 
-The widths add up to the core (45 + 105 + 75 = 225 um) and the middle band is
-what the two bank rows leave (140 - 2 x 42 = 56 um). This keeps the crossbar,
-which moves eight 64-bit buses every cycle, between the two bank rows where
-every bank's output leaves its channel, and it gives each lane the middle band
-and half of the east region. The density of each region is recorded in runs/
-after the first placement, and the regions are resized from it.
+The bank row is two pairs of 48.56 um set back to back with two halos
+between them, 101.5 um in all on the 0.108 um grid. The middle band is what
+the two bank rows leave. This keeps the crossbar, which takes the eight
+64-bit bank outputs every cycle, between the two rows where every bank's
+output leaves its channel. The script sorts logic into the regions by the
+registers it feeds, to size the west band and to report the density of each
+region after placement. The placer is not fenced, because fences around the
+lanes pushed the other logic into the west band and the channels and would
+not route (runs/, *First placement*, section Lane fences).
 
 .. list-table::
    :header-rows: 1
@@ -658,26 +714,26 @@ after the first placement, and the regions are resized from it.
      - Pins
      - Layer
    * - West
-     - ``upd_*``
+     - ``upd_*``, above and below the definition table
      - 130
      - M4
    * - East
-     - ``quote_*``
+     - ``quote_*``, between the bank rows
      - 130
      - M4
-   * - North, east end
-     - ``host_*``, ``host_clk``, ``host_rst_n``
+   * - North
+     - ``host_*``, ``host_clk``, ``host_rst_n``, between the bank row and
+       the bid book bank
      - 143
      - M5
    * - South
-     - ``clk`` and ``rst_n`` near the centre, scan ports east of the bank
-       row
+     - ``clk`` and ``rst_n`` at the channel nearest the centre, scan ports
+       between the bank row and the ask book bank
      - 19
      - M5
 
-With 130 pins on a 140 um edge the pins are about 1 um apart, some 22 M4
-tracks, so they can follow the bit order of the logic behind them. Signals
-route on M1 to M7.
+Each group of pins is spread over its range in bit order, so the pins follow
+the logic behind them. Signals route on M1 to M7.
 
 Each SRAM input needs about 50 ps of hold at every corner, which is one or two
 hold cells on each of the 1,077 SRAM input pins (clock pins excluded). That is
@@ -780,16 +836,64 @@ metastable in functional mode. ``SDFH`` has only an inverted output, so the
 chains invert at every flop and the shift check allows for that. The clock
 gates are ``ICGx1_ASAP7_75t_L`` cells behind ``clock_gate``, with SE tied to
 ``scan_en`` so that gated flops shift. They gate the wide enabled register
-groups: the lanes' level files, the snapshot register, the definition staging
-register and the output FIFO storage. The SRAMs are black boxes for scan. A
+groups: the lane's job registers and level file, the bank output registers in
+the channels, the snapshot register, the definition staging register and the
+output FIFO storage. The SRAMs are black boxes for scan. A
 shift simulation passes a pattern through every chain.
+
+
+Verification
+------------
+
+The reference model prices exactly as *Seamount-IPE interface* states, and
+its self-test checks it against hand-worked examples. It also generates the
+case files that the testbench replays. The testbench starts every run from
+random flop and memory contents, checks each quote packet, read-back and
+snapshot against its own model of the block, and fails on any control output
+that is unknown once the first reset has acted. Each run also goes through
+the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - Backlog rate, rate under sustained updates and with snapshots
+       running, latency of single updates into an idle engine (the
+       ``FIGURE`` lines)
+   * - ``+test=cases``
+     - Worked examples, review cases and definitions that cannot be priced,
+       shared-group latency and rates, and the generated case files
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random updates, definitions, trigger writes, reads, bad beats,
+       snapshots and ``quote_ready`` patterns against the model
+   * - ``+test=conflicts``
+     - Requests that meet on one resource
+   * - ``+test=config``
+     - Every target, bad accesses and the status counters
+   * - ``+test=core_reset``, ``+test=host_reset``
+     - Each reset alone at its minimum length, and accesses in the first
+       cycle after it
+   * - ``+test=xfer_resets``
+     - Each reset in each host cycle of a snapshot transfer
+   * - ``+test=both_resets``
+     - Both resets alone, together and overlapping in either order
+   * - ``+test=snapshot``
+     - Snapshots against quote packets, under a backlog, and their cost
+
+To check that the bench can see faults, we run it against mutants of the
+RTL. It catches 28 of 30, and 17 of the 20 placed in control logic.
 
 Size
 ----
 
-The block is estimated at about 52,000 instances plus the 12 macros. The
-specification's ceiling is 104,000, twice the estimate. The hold cells on the
-SRAM inputs account for up to about 2,150 of them. The pricing lanes move the
-size most, so ``PRICING_LANES`` is set after trial synthesis. Two lanes are
-planned. One lane is accepted only with the shorter cycle table described in
-`Cycle plan`_, at one spread every 8 cycles.
+The specification estimates the block at about 52,000 instances plus the 12
+macros, with a ceiling of 104,000. The pricing lanes move the size most.
+Synthesis gave 82,633 cells with two lanes and 49,828 with one (11,200 of
+them registers), so one lane comes nearest the estimate and
+``PRICING_LANES`` is 1. One lane prices a spread every 8 cycles, which the
+specification accepts, and meets the latency of 24 cycles with the cycle
+table above. The hold cells on the SRAM inputs add up to about 2,150
+instances, and placement adds tap cells and repair buffers.
