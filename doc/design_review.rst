@@ -8,8 +8,8 @@ across boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and reported only faults that a case could
 show. The plan was then fixed. Findings DR-23 to DR-26 came from a second
 review of the revised plan, and DR-25 changed the fix of DR-04. Bench runs
-are named by their plusarg, and ``FIGURE`` lines are printed by the workload
-run.
+are named by their plusargs, ``FIGURE`` lines are printed by
+``+test=workload``, and the figures quoted are those with one pricing lane.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ run.
      - A fold carries each level's leftover contracts into the next, and a
        non-empty level whose folded count is zero is skipped. Every step
        then emits at least one lot.
-     - ``+test=cases`` (sub-lot levels), the reference model's self-test
+     - ``+test=cases`` (the sub-lot fold case), the reference model's
+       self-test
    * - DR-02
      - Weights held as binary fractions (RBOB 0.84 spread ticks per leg tick
        in 16 fraction bits) put a sum that lies exactly on 9,600 ticks at
@@ -38,16 +39,19 @@ run.
      - Integer weights in a base unit common to the spread, an integer tick
        divisor, and exact division by a reciprocal stored at commit with one
        remainder correction.
-     - ``+test=cases`` (sums on a tick on both sides and at the largest
-       weights), the model's self-test
+     - ``+test=cases`` (sums on a tick at the largest weights and divisor,
+       and one tick either side of a multiple of D), the model's self-test
    * - DR-03
      - The lot-count divider needs 24 dependent trial subtractions of up to
        17 bits, which do not fit in the three cycles planned. A longer
        divider put the last quote beat at cycle 25 or 26.
      - serious
-     - A five-stage divider, with the cycle plan re-cut around it.
-     - ``FIGURE quote_latency_cycles``, held to 24 by the specification's
-       goal, and the plan's cycle table checked against the RTL
+     - A divider of 13 radix-4 rows in four stages, with the weighted
+       price formed in its last stage. The cycle table was re-cut so that
+       the trigger entry feeds the pick and the first bank read comes from
+       the definition table's output, which lets one lane meet 24 cycles.
+     - ``+test=workload``, ``FIGURE quote_latency_cycles`` of 24 with one
+       lane, at the specification's limit
    * - DR-04
      - RBOB bids of 25,000 then 24,999, with heating oil at 30,045 and crude
        at 8,000, give 3,206.30 and 3,206.02 spread ticks. Both adjacent
@@ -57,8 +61,8 @@ run.
        which is a correct book. No requirement asks for distinct prices, and
        the merge first planned here pushed the latency past its limit
        (DR-25).
-     - ``+test=cases`` (equal rounded prices on adjacent levels, both
-       reported)
+     - ``+test=cases`` (this example: two bid levels at 3,206 and two ask
+       levels at 3,207, each with its own quantity)
    * - DR-05
      - With all four toggle bits at 1 after a snapshot, a core reset alone
        cleared the core's copies. The host saw a response it never asked
@@ -69,8 +73,9 @@ run.
        clearing" state and, after its own reset, waits for the peer's level
        to be low. A request outstanding across a core reset ends with an
        aborted status.
-     - ``+test=xfer_resets``, ``+test=core_reset`` and ``+test=host_reset``
-       (an access in the first cycle after each reset)
+     - ``+test=xfer_resets`` (each reset in each host cycle of a
+       transfer), ``+test=core_reset`` and ``+test=host_reset`` (an access
+       in the first cycle after each reset), ``+test=both_resets``
    * - DR-06
      - A core reset during the response beats cleared the 512-bit snapshot
        register. Later beats came out as zeros, and a host flop could sample
@@ -78,15 +83,17 @@ run.
      - serious
      - The crossing data registers are never reset and are loaded only
        between transfers.
-     - ``+test=xfer_resets`` (a whole snapshot or an aborted status, never
-       a mix)
+     - ``+test=xfer_resets`` (a core reset in each host cycle of a
+       transfer gives a whole snapshot or an aborted status, never a mix)
    * - DR-07
      - A host that was not reset asked for a spread six cycles after a core
        reset ended and read book entries that the clear had not yet reached.
      - serious
      - ``host_req_ready`` stays low through core reset and clear, and the
        clear owns every SRAM port until its last address.
-     - ``+test=core_reset`` (a request held during and just after the reset)
+     - ``+test=core_reset`` (a snapshot asked for during the reset sees
+       only the cleared book), ``+test=xfer_resets`` (a request after the
+       core reset reads no uncleared entry)
    * - DR-08
      - A definition with no valid leg, or with a ratio or lot multiple of 0,
        gave zero fetch rounds or a divide by zero. It either stalled every
@@ -95,8 +102,8 @@ run.
      - A priceable bit is formed at commit. A spread without it is not
        fetched, its book is written empty, its quote carries no levels, and
        the commit is counted in the status register.
-     - ``+test=cases`` (each kind of definition that cannot be priced),
-       ``+test=config`` (status counters)
+     - ``+test=cases`` (no valid leg, ratio 0, lot multiple 0 and tick
+       divisor 0), ``+test=config`` (status counters)
    * - DR-09
      - A book update between the words of a definition set the spread
        pending, and it was priced with new legs 0 and 1 and old legs 2
@@ -104,103 +111,113 @@ run.
      - serious
      - The words go into a staging register. A commit writes the whole
        entry in one cycle and only then sets the spread pending.
-     - ``+test=conflicts`` (an update between definition words),
-       ``+test=core_reset`` (a reset between them)
+     - ``+test=conflicts`` (an update between definition words, and a
+       core reset between them)
    * - DR-10
      - The lanes' multipliers, dividers, level files and crossbar needed
        4,500 to 6,300 um2 in a 50 um band of 7,000 um2 (64 to 90%), while
        the strips beside the banks held nothing.
      - serious
      - The ladder banks form a north row and a south row. The crossbar and
-       the lane front ends use the band between them, and the lanes share
-       the east region.
-     - Region densities recorded in runs/ after the first placement
+       the lane's front end use the band between them, and the rest of the
+       lane is in the east region.
+     - Region densities in runs/, *First placement* (middle band at 51%)
+       and *Placement density* (58 to 60% at a target density of 0.70),
+       both on the two-lane netlist
    * - DR-11
      - Beats already inside the ingress could take the bank cycle promised
        to a fetch that had waited four cycles.
      - minor
      - ``upd_ready`` falls early enough that no beat inside the ingress
        needs that cycle.
-     - ``+test=conflicts`` (updates on every cycle while pricing
-       progresses)
+     - ``+test=conflicts`` (updates on every cycle into one bank while
+       spreads wait for it)
    * - DR-12
      - Popping the output FIFO on the registered ``quote_ready`` sent a
        beat twice.
      - minor
      - The FIFO pops on the port handshake. The registered copy serves only
        the credit check.
-     - ``+test=conflicts`` (``quote_ready`` toggling every cycle, and held
-       high)
+     - ``+test=conflicts`` (``quote_ready`` toggling, held low and random
+       under a backlog)
    * - DR-13
      - A clock gate whose enable came from cleared state closed during
        reset, and its flops never saw the reset.
      - minor
      - The synchronized reset is ORed into every clock-gate enable.
-     - The four-state reset simulation (no control output unknown after
-       reset)
+     - Every bench run in the four-state simulator (an unknown control
+       output fails the run once the first reset has acted)
    * - DR-14
      - At full rate the book banks are busy in every cycle, so each snapshot
        costs the engine 4 cycles.
      - minor
-     - Stated in the specification.
-     - ``FIGURE spread_cycles_snapshots``, ``+test=snapshot``
+     - Stated in the specification. With one lane the book banks are free
+       half of the time, so snapshots cost nothing.
+     - ``+test=workload`` (``FIGURE spread_cycles_snapshots`` of 8.000, as
+       without snapshots), ``+test=snapshot`` (at most 4 cycles a
+       snapshot)
    * - DR-15
-     - Four legs in one group take 16 fetch cycles, and the latency goes
-       well past 24 cycles.
+     - Four legs in one group take 16 fetch cycles a side, and the latency
+       goes well past 24 cycles.
      - minor
      - The specification counts a shared group as contention. The plan
-       gives the latency (36 cycles with four legs in one group).
-     - ``+test=random`` (spreads with shared groups), the model's
-       self-test
+       gives the cost (48 cycles with four legs in one group and one lane).
+     - ``+test=cases`` (four legs in one group: last beat at cycle 48, and
+       32 and 16 cycles a spread with four and two legs in one group),
+       ``+test=random +seed=1`` and ``+seed=2`` (shared groups at random),
+       the model's self-test
    * - DR-16
      - Updates to levels 4 to 15 set spreads pending, although the walk
        never reads those levels.
      - minor
      - Only updates to levels 0 to 3 read the trigger entry.
-     - ``+test=cases`` (updates to levels 4 to 15 cause no quote)
+     - ``+test=cases`` (updates to levels 4 to 15 give no quote packet)
    * - DR-17
      - A level delayed by a fetch that waited on a write could be used
        before it reached the lane.
      - minor
      - Each level carries a valid bit, and the allocator starts only once
-       the job's last level is folded.
-     - ``+test=conflicts`` (a ladder write to a bank being fetched)
+       the job's last level is in the level file.
+     - ``+test=conflicts`` (ladder writes on the bank of a running fetch,
+       at each delay)
    * - DR-18
      - At full rate, read-back responses could wait without bound behind
        quote packets.
      - minor
      - A response waits for at most one quote packet.
-     - ``+test=conflicts`` (a read-back during a backlog)
+     - ``+test=conflicts`` (read-backs under a backlog)
    * - DR-19
-     - Under sustained updates the ladder writes land on banks that are busy
-       in every cycle, and the rate falls below one spread every 4 cycles.
+     - Under sustained updates the ladder writes land on banks that the
+       fetch is reading, and the rate falls below the backlogged rate.
      - minor
      - None. Single-port banks cannot absorb writes at full read duty, and
        a write buffer would hide only bursts. The rate is specified without
        ladder writes, and the rate under updates is reported beside it.
-     - ``FIGURE spread_cycles_updates`` beside ``FIGURE spread_cycles``
+     - ``+test=workload`` (``FIGURE spread_cycles_updates`` beside
+       ``FIGURE spread_cycles``)
    * - DR-20
      - The SRAM inputs need about 50 ps of hold, one or two hold cells on
        each of the 1,077 SRAM input pins.
      - minor
      - The bank channels leave room for them, and the instance estimate
        allows up to about 2,150 of them.
-     - Hold at the FF corner in sign-off, and the hold-cell count recorded
-       in runs/
+     - Hold at the FF corner in sign-off and the hold-cell count in runs/,
+       both not run yet (no routed layout)
    * - DR-21
      - The fakeram Liberty puts about 2.3 mW on each macro's clock pin, and
        sign-off adds the specification's 2.0 or 1.0 mW to it.
      - minor
      - The plan states that the IR-drop figure is conservative for that
        reason, by about 28 mW over the twelve macros.
-     - Static IR drop in the sign-off report
+     - Static IR drop in the sign-off report, not run yet (no routed
+       layout)
    * - DR-22
      - The fakeram views are in ns and pF, and a tool that read one first
        would take the SDC in those units.
      - minor
      - Every tool reads a standard-cell library first, so the SDC stays in
        ps and fF.
-     - Synthesis and sign-off timing reports, read in ps
+     - Synthesis and placement timing reports in runs/, read in ps
    * - DR-23
      - A 3:2:1 crack selling 3 crude at 8,000 and buying 2 RBOB at 25,000
        and 1 heating oil at 26,000 came out at 134.20 $/bbl instead of
@@ -209,7 +226,8 @@ run.
      - The leg weight is the ratio times the value of one leg tick in base
        units (300, 84 and 42, with a tick divisor of 300). The
        specification works this example through.
-     - ``+test=cases`` (the crack at 2,640 ticks), the model's self-test
+     - ``+test=cases`` (the crack at 2,640 ticks on both sides), the
+       model's self-test
    * - DR-24
      - The host asks for spread 5 while the core waits behind
        ``quote_ready`` low. ``host_rst_n`` pulses and the host asks for
@@ -219,8 +237,9 @@ run.
      - The core cancels an unacknowledged request as soon as it sees the
        request low or the host in reset. The minimum host reset of 8
        ``host_clk`` cycles is long enough for the core to see it.
-     - ``+test=xfer_resets`` (this case, and each reset swept over every
-       cycle of a transfer)
+     - ``+test=xfer_resets`` (this case with the core held off by
+       ``quote_ready`` low, and each reset swept over every host cycle of a
+       transfer)
    * - DR-25
      - Leg A has levels 0 to 2 below one lot and 100 lots at level 3. Leg B
        has one lot at each of four levels, all rounding to one tick. The
@@ -229,9 +248,10 @@ run.
      - serious
      - The merge is removed, since no requirement asks for it. Adjacent
        levels may carry the same price, each with its exact quantity. The
-       allocator starts once the job's last level is folded, so this
-       late-start case sets the fixed latency of every job.
-     - ``FIGURE quote_latency_cycles`` (including the late-start case),
+       allocator starts once the job's last level is in the level file, so
+       this late-start case sets the fixed latency of every job.
+     - ``+test=workload`` (``FIGURE quote_latency_cycles``, whose probes
+       include spread 62 with a leg that starts at level 3),
        ``+test=cases`` (late start, equal prices)
    * - DR-26
      - Leg A needs 3 contracts a lot and has 4, 0, 5 and 0 contracts on its
@@ -241,4 +261,5 @@ run.
      - Only a non-empty level whose folded count is zero is skipped. An
        empty level ends the leg and its leftover is discarded, so the
        example gives one lot.
-     - ``+test=cases`` (a ladder with a gap), the model's self-test
+     - ``+test=cases`` (this example, one lot on each side), the model's
+       self-test
