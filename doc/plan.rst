@@ -633,7 +633,7 @@ The outline is computed by the floorplan script from the synthesized
 netlist. Every flop is counted at the size of its scan flop (``SDFHx1`` is
 1.350 um wide against 1.080 um for ``DFFHQNx1``), the cells and the macros
 fill 53% of the core, and the core is about 1.6:1, snapped to whole rows and
-M4 tracks (2.16 um) in height and to 0.108 um in width. The macros are fixed:
+M4 tracks (2.16 um) in height and to 0.108 um in width. The macros take:
 
 .. list-table::
    :header-rows: 1
