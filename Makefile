@@ -79,7 +79,7 @@ signoff: $(FLOW_SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
-CI_STEPS = ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
 
 ci:
 	@mkdir -p build/ci; : > build/ci/steps.txt; failed=0; passed=0; \
@@ -92,7 +92,16 @@ ci:
 	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+.PHONY: ci-model ci-reset ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+
+# reference model self-checks, and the committed cases equal to what the generator writes
+ci-model:
+	python3 -m unittest model/test_model.py
+
+# four-state reset check of the RTL, and its self-test on a copy with a lost reset
+ci-reset:
+	bash tools/reset_check.sh
+	bash tools/reset_check.sh self-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/signoff
