@@ -482,8 +482,12 @@ Where requests meet on one resource the outcome is fixed as follows.
 
 The final quote of each spread, after the stream goes idle and the pending
 vector empties, is the pricing of that spread on the final ladders and
-definitions. The order in which pending spreads are priced otherwise follows
-the round-robin rule above and is not part of the interface.
+definitions. Spreads that are pending together leave in round-robin order.
+For example, after a reset, one book update whose trigger entry lists spreads
+3, 10 and 40 gives quote packets for 3, 10 and 40 in that order, and if
+spread 20 was the last one dispatched before the update, the order is 40, 3,
+10. Where sets arrive while others are pending, the order follows the same
+rule at each dispatch.
 
 Throughput and latency
 ----------------------
