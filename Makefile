@@ -121,3 +121,8 @@ clean:
 	rm -rf build/synth build/eq build/ci build/signoff $(FLOW_BUILD_DIRS)
 
 FORCE:
+
+# the README's picture: the placed layout scaled to 800 pixels
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/placed.png
+	convert $< -resize 800x -colors 64 doc/images/placed.png
