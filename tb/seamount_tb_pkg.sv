@@ -233,6 +233,27 @@ package seamount_tb_pkg;
     return result;
   endfunction
 
+  // dispatch order
+
+  typedef int spread_list_t [$];
+
+  // spreads of `pending` in the order the scheduler takes them, starting after `last`
+  function automatic spread_list_t round_robin(logic [63:0] pending, int last);
+    spread_list_t order;
+    for (int step = 1; step <= 64; step++)
+      if (pending[(last + step) % 64])
+        order.push_back((last + step) % 64);
+    return order;
+  endfunction
+
+  function automatic string spread_list_text(spread_list_t spreads);
+    string text;
+    text = "";
+    foreach (spreads[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", spreads[i])};
+    return (text == "") ? "none" : text;
+  endfunction
+
   // packets and book entries
 
   function automatic logic [511:0] packet_image(int spread, side_levels_t bid, side_levels_t ask);
@@ -436,6 +457,10 @@ package seamount_tb_pkg;
     longint       last_packet_cycle = 0;
     bit           packet_log_on = 0;
     longint       log_first_cycle [$];
+    // spread of the last packet, the last one dispatched; 63 after a reset, so the search starts at 0
+    int           last_sent_spread = 63;
+    bit           order_log_on = 0;
+    spread_list_t order_log;
     bit           expect_on [64];
     logic [511:0] expect_images [64][$];
 
@@ -776,6 +801,7 @@ package seamount_tb_pkg;
       in_packet = 0;
       packets_since_reset = 0;
       snapshots_since_reset = 0;
+      last_sent_spread = 63;
       for (int s = 0; s < 64; s++) begin
         have_packet[s] = 0;
         last_packet[s] = empty_packet(s);
@@ -821,6 +847,9 @@ package seamount_tb_pkg;
       history[s].push_back('{now_ns(), book_image(image)});
       if (packet_log_on)
         log_first_cycle.push_back(packet_first_cycle);
+      last_sent_spread = s;
+      if (order_log_on)
+        order_log.push_back(s);
       for (int i = 0; i < reads_waiting.size(); i++)
         if (packet_first_cycle >= reads_waiting[i].cycle + READ_ALLOWANCE)
           reads_waiting[i].packets_after++;
