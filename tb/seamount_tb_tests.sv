@@ -1840,6 +1840,188 @@ package seamount_tb_tests;
     endtask
 
     // ------------------------------------------------------------------
+    // +test=order: round-robin order of spreads pending together
+
+    function spread_list_t spreads_of(int first, int second = -1, int third = -1, int fourth = -1);
+      spread_list_t list;
+      list.push_back(first);
+      if (second >= 0)
+        list.push_back(second);
+      if (third >= 0)
+        list.push_back(third);
+      if (fourth >= 0)
+        list.push_back(fourth);
+      return list;
+    endfunction
+
+    function logic [63:0] mask_of(spread_list_t spreads);
+      logic [63:0] mask;
+      mask = '0;
+      foreach (spreads[i])
+        mask[spreads[i]] = 1'b1;
+      return mask;
+    endfunction
+
+    function void check_order(string name, int last, spread_list_t expected);
+      if (board.order_log != expected)
+        board.fail($sformatf("%s, last dispatch %0d: quote packets of spreads %s, expected %s",
+                             name, last, spread_list_text(board.order_log), spread_list_text(expected)));
+    endfunction
+
+    // one book update sets `spreads` pending together on an idle engine
+    task ordered_burst(logic [63:0] spreads, string name);
+      int last;
+      wait_idle(40);
+      set_trigger(BROADCAST, 0, spreads);
+      last = board.last_sent_spread;
+      board.order_log.delete();
+      board.order_log_on = 1;
+      broadcast();
+      wait_idle(40);
+      board.order_log_on = 0;
+      check_order(name, last, round_robin(spreads, last));
+    endtask
+
+    // leaves `spread` as the last one dispatched
+    task dispatch_alone(int spread);
+      ordered_burst(64'd1 << spread, $sformatf("spread %0d alone", spread));
+    endtask
+
+    // the worked example: spreads 3, 10 and 40 from one update
+    task worked_order(int last, spread_list_t hand);
+      if (round_robin(mask_of(hand), last) != hand)
+        board.fail($sformatf("the bench model orders spreads 3, 10 and 40 after %0d as %s, the worked example as %s",
+                             last, spread_list_text(round_robin(mask_of(hand), last)), spread_list_text(hand)));
+      wait_idle(40);
+      if (board.last_sent_spread != last)
+        board.fail($sformatf("worked example: the last packet was of spread %0d, the example starts after %0d", board.last_sent_spread, last));
+      ordered_burst(mask_of(hand), "worked example");
+      check_order("worked example", last, hand);
+    endtask
+
+    // Spreads of `first` wait behind quote_ready low, and `second` is set
+    // while they wait. Any number of the first set may have been dispatched
+    // before the output filled, so every split of it is allowed.
+    task order_behind_stall(int last_before, logic [63:0] first, logic [63:0] second);
+      spread_list_t early;
+      spread_list_t expected;
+      spread_list_t candidate;
+      logic [63:0] remaining;
+      int last;
+      bit matched;
+      int fewest;
+      int most;
+      dispatch_alone(last_before);
+      set_trigger(BROADCAST, 0, first);
+      set_trigger(BROADCAST, 1, second);
+      board.order_log.delete();
+      board.order_log_on = 1;
+      quote_mode = 3;
+      broadcast();
+      idle(300);
+      send(book_update(BROADCAST, 1, 0, between(1, 100), between(1, 1000)));
+      idle(20);
+      quote_mode = 0;
+      wait_idle(40);
+      board.order_log_on = 0;
+      early = round_robin(first, last_before);
+      matched = 0;
+      fewest = -1;
+      most = -1;
+      for (int split = 0; split <= early.size(); split++) begin
+        candidate.delete();
+        remaining = first | second;
+        last = last_before;
+        for (int i = 0; i < split; i++) begin
+          candidate.push_back(early[i]);
+          remaining[early[i]] = 1'b0;
+          last = early[i];
+        end
+        candidate = {candidate, round_robin(remaining, last)};
+        if (board.order_log == candidate) begin
+          matched = 1;
+          if (fewest < 0)
+            fewest = split;
+          most = split;
+        end
+        if (split == early.size())
+          expected = candidate;
+      end
+      if (matched)
+        board.note($sformatf("sets behind quote_ready low after dispatch %0d: order fits %0d to %0d of %0d spreads of the first set dispatched before the second",
+                             last_before, fewest, most, early.size()));
+      else
+        board.fail($sformatf("sets behind quote_ready low after dispatch %0d: quote packets of spreads %s, no split of %s fits; with all of them early: %s",
+                             last_before, spread_list_text(board.order_log), spread_list_text(early), spread_list_text(expected)));
+      set_trigger(BROADCAST, 1, 64'd0);
+    endtask
+
+    task test_order();
+      logic [63:0] spreads;
+      int last;
+
+      // after reset the search starts at spread 0, on cleared tables
+      worked_order(63, spreads_of(3, 10, 40));
+
+      plan_market();
+      load_market('1, 4);
+      settle("market");
+
+      // the worked example after spread 20, and after the last spread of the set
+      dispatch_alone(20);
+      worked_order(20, spreads_of(40, 3, 10));
+      dispatch_alone(40);
+      worked_order(40, spreads_of(3, 10, 40));
+
+      // neighbours of the last dispatch and the wrap at 63
+      dispatch_alone(9);
+      ordered_burst(64'h0000_0000_0000_0f00, "neighbours of 9");
+      dispatch_alone(63);
+      ordered_burst(64'hc000_0000_0000_0003, "wrap after 63");
+      dispatch_alone(62);
+      ordered_burst(64'hc000_0000_0000_0001, "wrap after 62");
+      dispatch_alone(0);
+      ordered_burst(64'h8000_0000_0000_0003, "neighbours of 0");
+      dispatch_alone(31);
+      ordered_burst(64'h0000_0001_8000_0000, "31 and 32 after 31");
+
+      // every spread, after a spread in each quarter
+      for (int i = 0; i < 4; i++) begin
+        dispatch_alone(16 * i + between(0, 15));
+        ordered_burst('1, "every spread");
+      end
+
+      // random sets, often holding the last dispatch and its neighbours
+      for (int round = 0; round < 24; round++) begin
+        last = pick(64);
+        dispatch_alone(last);
+        spreads = next_random() & next_random() & ((round % 3 == 0) ? next_random() : '1);
+        if (chance(50))
+          spreads[last] = 1'b1;
+        if (chance(50))
+          spreads[(last + 1) % 64] = 1'b1;
+        if (chance(30))
+          spreads[(last + 63) % 64] = 1'b1;
+        if (spreads == 0)
+          spreads[pick(64)] = 1'b1;
+        ordered_burst(spreads, $sformatf("random set %0d", round));
+      end
+      settle("order of sets");
+
+      // sets that arrive while others are pending
+      order_behind_stall(30, 64'h0000_00f0_ff00_ff00, 64'h8000_0002_0010_0001);
+      order_behind_stall(50, 64'h00ff_ffff_0000_000f, 64'h7f00_0000_ffff_fff0);
+      settle("order behind a stall");
+
+      // a core reset starts the search at 0 again
+      dispatch_alone(20);
+      fork core_reset_pulse(); join
+      wait_core_ready();
+      worked_order(63, spreads_of(3, 10, 40));
+      ordered_burst(64'h0080_0000_0020_0009, "second set after reset");
+    endtask
+
+    // ------------------------------------------------------------------
     // run control
 
     task run();
@@ -1860,6 +2042,7 @@ package seamount_tb_tests;
         "xfer_resets": test_xfer_resets();
         "both_resets": test_both_resets();
         "snapshot": test_snapshot();
+        "order": test_order();
         default: board.fail($sformatf("unknown test %s", test_name));
       endcase
       settle("end of run");
