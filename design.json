@@ -77,7 +77,8 @@
       "+test=host_reset",
       "+test=xfer_resets",
       "+test=both_resets",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",
