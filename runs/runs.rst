@@ -44,3 +44,6 @@ Runs
      - 0.100 (global placement)
      - not run
      - core 32,841 um2, cells and macros 17,842 um2 placed
+
+The own checks and the broken inputs that showed each of them failing are
+listed in `Own checks seen to fail <own_checks.rst>`_.

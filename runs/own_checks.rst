@@ -1,0 +1,48 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a deliberately broken
+input, made in ``build/`` and never committed, to show that it can fail. The
+sign-off command's own checks are not in this list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Broken input
+     - Result
+   * - Floorplan and scan check (``flow/check_floorplan.py``)
+     - Placed DEF of the two-lane run with the bid book bank turned R180 and
+       ``upd_data[5]`` moved to the east edge
+     - Exit 1: "u_book.u_bank_bid.u_macro is oriented S", "has its pins
+       against the core edge", "upd_data[5] is on the right edge, not the
+       left"
+   * - Floorplan and scan check, chains
+     - The same DEF with chain 7 ending on the first stage of a synchronizer
+     - Exit 1: "chain 7 ends on ... the first stage of a synchronizer from
+       clk" (the hand edit also broke the chain, which was reported too)
+   * - CI layout checks (``flow/ci_checks.tcl``)
+     - A constraint that matches nothing, plus the turned macro
+     - Exit 1 with STA-0363 and STA-0473, "is turned R180", off-grid and rows
+       in the halo
+   * - CI layout checks
+     - The functional SDC without the quote output delays
+     - Exit 1: "129 output ports missing set_output_delay"
+   * - Four-state reset check (``tools/reset_check.sh``)
+     - A copy of ``quote_out`` whose output valid register has lost its
+       reset
+     - "RESET CHECK FAIL"; CI runs this self-test on every landing
+   * - Equivalence of the stitched netlist (``make eqcheck``)
+     - The netlist with one AND2 changed to OR2
+     - Not proved: no answer after 17.7 minutes (exit 2), which the make rule
+       counts as a failure
+   * - Pricing lane unit test (``tests/lane/run_lane_test.py``)
+     - A copy of the expected results with one result changed
+     - The unit test fails; it also caught seven hand-made RTL faults
+   * - Reference model self-checks (``model/test_model.py``)
+     - A copy of the model with floor and ceiling swapped
+     - 9 of 31 tests fail
+
+Not shown failing: the supply part of the CI layout checks, which only sees
+the grid before the cells are in rows.
