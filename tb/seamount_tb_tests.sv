@@ -875,6 +875,96 @@ package seamount_tb_tests;
       end
     endtask
 
+    // Lot counts over the full widths: quantities up to 2^24 - 1 on every
+    // level, so cumulative counts reach 2^26, and contracts per lot from 1 to
+    // 255 x 255 on every leg slot. Instruments 0 to 7 of each group carry one
+    // quantity per level, so legs with equal ratios on them walk level by
+    // level and every level of every leg reaches the quote.
+    function longint wide_quantity(int instrument, int level, longint shared [4]);
+      if (instrument % 16 < 8)
+        return shared[level];
+      case (pick(20))
+        0: return 0;
+        1, 2, 3: return between(1, 600);
+        4, 5, 6, 7, 8, 9: return 1 + longint'(next_random() % 64'd16777215);
+        default: return 64'd16777215 - longint'(next_random() % 64'd65536);
+      endcase
+    endfunction
+
+    function int wide_ratio(int choice);
+      case (choice)
+        0: return 1;
+        1: return 2;
+        2: return 3;
+        3: return 255;
+        default: return between(1, 255);
+      endcase
+    endfunction
+
+    task wide_lot_counts(int rounds);
+      longint shared [4];
+      logic [127:0] legs;
+      int ratio;
+      int multiple;
+      int slot;
+      longint largest;
+      logic [127:0] beat;
+      for (int round = 0; round < rounds; round++) begin
+        // one quantity per level for the instruments 0 to 7 of each group
+        for (int l = 0; l < 4; l++)
+          case (round % 3)
+            0: shared[l] = 64'd16777215 - longint'(next_random() % 64'd4096);
+            1: shared[l] = 64'd8388608 + longint'(next_random() % 64'd8388608);
+            default: shared[l] = 1 + longint'(next_random() % 64'd16777215);
+          endcase
+        for (int i = 0; i < 64; i++)
+          for (int side = 0; side < 2; side++)
+            for (int l = 0; l < 4; l++)
+              set_level(i, side, l, wide_quantity(i, l, shared),
+                        chance(3) ? longint'($signed(32'(next_random()))) : between(-30000, 30000));
+
+        for (int s = 0; s < 64; s++) begin
+          legs = '0;
+          if (s < 16) begin
+            // one leg in each slot, with 1, 2 or 3, 255 x 255 and any contracts per lot
+            slot = s % 4;
+            case (s / 4)
+              0: begin ratio = 1; multiple = 1; end
+              1: begin ratio = 2 + round % 2; multiple = 1; end
+              2: begin ratio = 255; multiple = 255; end
+              default: begin ratio = between(1, 255); multiple = between(1, 255); end
+            endcase
+            legs[32*slot +: 32] = leg_field(16 * slot + pick(8), chance(50), ratio, between(0, 65535));
+          end else if (s < 32) begin
+            // four legs with one ratio on the shared quantities
+            ratio = wide_ratio(pick(6));
+            multiple = (s % 4 == 0) ? 255 : (s % 4 == 1) ? between(1, 255) : 1;
+            for (int j = 0; j < 4; j++)
+              legs[32*j +: 32] = leg_field(16 * j + pick(8), chance(50), ratio, between(0, 65535));
+          end else begin
+            // four legs, any ratios and instruments
+            multiple = chance(50) ? 1 : chance(20) ? 255 : between(1, 255);
+            for (int j = 0; j < 4; j++)
+              legs[32*j +: 32] = leg_field(16 * j + pick(16), chance(50), wide_ratio(pick(6)),
+                                           chance(10) ? 65535 : between(0, 65535));
+          end
+          stage(legs, multiple, chance(20) ? between(1, 9) : between(1, 65535));
+          send(commit_beat(s));
+        end
+        settle($sformatf("wide lot counts, round %0d", round));
+        largest = 0;
+        for (int s = 0; s < 64; s++)
+          for (int k = 0; k < 4; k++) begin
+            beat = board.last_packet[s][128*k +: 128];
+            if (longint'(beat[79:56]) > largest)
+              largest = longint'(beat[79:56]);
+            if (longint'(beat[23:0]) > largest)
+              largest = longint'(beat[23:0]);
+          end
+        board.note($sformatf("wide lot counts, round %0d: largest quoted quantity %0d lots", round, largest));
+      end
+    endtask
+
     // one case file: apply the stream, then compare final quotes and read-backs
     logic [127:0] case_beats [0:65535];
     logic [127:0] case_quotes [0:255];
@@ -966,6 +1056,7 @@ package seamount_tb_tests;
       fork core_reset_pulse(); join
       wait_core_ready();
       random_pricing(2);
+      wide_lot_counts(4);
       run_case_file("directed", 0);
       run_case_file("random1", 2);
       quote_mode = 2;
