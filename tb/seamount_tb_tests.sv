@@ -1526,6 +1526,19 @@ package seamount_tb_tests;
         send({4'd6, 124'd0});
       settle("counters");
       read(TARGET_STATUS, 0);
+
+      // so does the bad-access counter, and a bad read past it still answers with the error bit
+      for (int i = 0; i < 65540; i++)
+        case (i % 4)
+          0: send(config_write(TARGET_LADDER, i % 2048, 64'd0));
+          1: send(config_write(6 + i % 10, i % 4096, 64'd0));
+          2: send(config_write(TARGET_TRIGGER, 128 + i % 3968, 64'd0));
+          default: send(config_write(TARGET_STAGING, 3 + i % 4093, 64'd0));
+        endcase
+      read(TARGET_STATUS, 0);
+      read(TARGET_BOOK, 512);
+      read(TARGET_STATUS, 0);
+      settle("bad accesses");
       read_status_exact(0);
       settle("end of config");
     endtask
