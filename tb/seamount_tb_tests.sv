@@ -909,6 +909,10 @@ package seamount_tb_tests;
       int slot;
       longint largest;
       logic [127:0] beat;
+      longint quantity;
+      longint price;
+      int instrument;
+      bit sell;
       for (int round = 0; round < rounds; round++) begin
         // one quantity per level for the instruments 0 to 7 of each group
         for (int l = 0; l < 4; l++)
@@ -917,11 +921,14 @@ package seamount_tb_tests;
             1: shared[l] = 64'd8388608 + longint'(next_random() % 64'd8388608);
             default: shared[l] = 1 + longint'(next_random() % 64'd16777215);
           endcase
+        // draws in a fixed order, so every simulator prices the same ladders
         for (int i = 0; i < 64; i++)
           for (int side = 0; side < 2; side++)
-            for (int l = 0; l < 4; l++)
-              set_level(i, side, l, wide_quantity(i, l, shared),
-                        chance(3) ? longint'($signed(32'(next_random()))) : between(-30000, 30000));
+            for (int l = 0; l < 4; l++) begin
+              quantity = wide_quantity(i, l, shared);
+              price = chance(3) ? longint'($signed(32'(next_random()))) : between(-30000, 30000);
+              set_level(i, side, l, quantity, price);
+            end
 
         for (int s = 0; s < 64; s++) begin
           legs = '0;
@@ -934,19 +941,27 @@ package seamount_tb_tests;
               2: begin ratio = 255; multiple = 255; end
               default: begin ratio = between(1, 255); multiple = between(1, 255); end
             endcase
-            legs[32*slot +: 32] = leg_field(16 * slot + pick(8), chance(50), ratio, between(0, 65535));
+            instrument = 16 * slot + pick(8);
+            sell = chance(50);
+            legs[32*slot +: 32] = leg_field(instrument, sell, ratio, between(0, 65535));
           end else if (s < 32) begin
             // four legs with one ratio on the shared quantities
             ratio = wide_ratio(pick(6));
             multiple = (s % 4 == 0) ? 255 : (s % 4 == 1) ? between(1, 255) : 1;
-            for (int j = 0; j < 4; j++)
-              legs[32*j +: 32] = leg_field(16 * j + pick(8), chance(50), ratio, between(0, 65535));
+            for (int j = 0; j < 4; j++) begin
+              instrument = 16 * j + pick(8);
+              sell = chance(50);
+              legs[32*j +: 32] = leg_field(instrument, sell, ratio, between(0, 65535));
+            end
           end else begin
             // four legs, any ratios and instruments
             multiple = chance(50) ? 1 : chance(20) ? 255 : between(1, 255);
-            for (int j = 0; j < 4; j++)
-              legs[32*j +: 32] = leg_field(16 * j + pick(16), chance(50), wide_ratio(pick(6)),
-                                           chance(10) ? 65535 : between(0, 65535));
+            for (int j = 0; j < 4; j++) begin
+              instrument = 16 * j + pick(16);
+              sell = chance(50);
+              ratio = wide_ratio(pick(6));
+              legs[32*j +: 32] = leg_field(instrument, sell, ratio, chance(10) ? 65535 : between(0, 65535));
+            end
           end
           stage(legs, multiple, chance(20) ? between(1, 9) : between(1, 65535));
           send(commit_beat(s));
