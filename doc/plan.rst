@@ -865,14 +865,16 @@ the four-state simulator.
        ``FIGURE`` lines)
    * - ``+test=cases``
      - Worked examples, review cases and definitions that cannot be priced,
-       shared-group latency and rates, and the generated case files
+       shared-group latency and rates, lot counts over the full quantity
+       and contract widths on every leg slot, and the generated case files
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random updates, definitions, trigger writes, reads, bad beats,
        snapshots and ``quote_ready`` patterns against the model
    * - ``+test=conflicts``
      - Requests that meet on one resource
    * - ``+test=config``
-     - Every target, bad accesses and the status counters
+     - Every target, bad accesses and the status counters, with the
+       dropped-beat and bad-access counters driven past all ones
    * - ``+test=core_reset``, ``+test=host_reset``
      - Each reset alone at its minimum length, and accesses in the first
        cycle after it
@@ -882,9 +884,18 @@ the four-state simulator.
      - Both resets alone, together and overlapping in either order
    * - ``+test=snapshot``
      - Snapshots against quote packets, under a backlog, and their cost
+   * - ``+test=order``
+     - Round-robin order of spreads pending together, after a reset, around
+       the last dispatch and the wrap at 63, and with sets that arrive while
+       others wait behind ``quote_ready`` low
 
 To check that the bench can see faults, we run it against mutants of the
-RTL. It catches 28 of 30, and 17 of the 20 placed in control logic.
+RTL. It catches 30 of 30, and 18 of the 20 placed in control logic. The two
+that survive change no output with one lane. One is in the ask-side result
+queue of the quote output, which one lane never writes because each ask
+result pairs at once with a bid result already waiting. The other loads the
+job's reciprocal in every cycle instead of once per job, and the held
+definition it reads does not change before the lane takes the value.
 
 Size
 ----
