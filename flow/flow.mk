@@ -1,4 +1,4 @@
-# Layout stages from the floorplan through detailed placement, included after tools/tools.mk
+# Layout stages from the floorplan through the clock tree, included after tools/tools.mk
 
 FLOW_NETLIST ?= build/synth/seamount.v
 FLOW_DIR ?= build/flow
@@ -7,6 +7,8 @@ FLOW_UTILIZATION ?= 0.53
 FLOW_ASPECT ?= 1.6
 FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
+FLOW_CTS_MAX_SKEW ?= 50
+FLOW_HOLD_MARGIN ?= 10
 
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -15,6 +17,10 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 FLOW_LIBS = $(SLOW_LIBS)
+FLOW_FAST_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+	$(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))))) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+FLOW_CORNERS = flow/corners.tcl flow/rc.tcl $(FLOW_SDC) constraints/seamount_common.sdc
 FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(FLOW_SDC) constraints/seamount_common.sdc
 
 # names for the root Makefile
@@ -25,7 +31,8 @@ FLOW_CHECK_TARGET = flow-check
 FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/placed.def
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
-export FLOW_LEFS FLOW_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS
+export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS \
+	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
 flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
@@ -34,7 +41,7 @@ flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 	$(PNR) $(PNR_FLAGS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
 	|| { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log; exit 1; }
 
-.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities
+.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check
 
 flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -102,5 +109,28 @@ flow-check: $(FLOW_DIR)/placed_check.txt
 
 $(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_plan.tcl flow/check_floorplan.py flow/lefdef.py
 	$(FLOW_CHECK) $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# clock trees and timing repair at both corners
+clock-tree: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_tree_check.txt
+$(FLOW_DIR)/cts.settings: FORCE
+	@$(call content_stamp,flow/clock_tree.tcl $(FLOW_CORNERS),$(FLOW_CTS_MAX_SKEW) $(FLOW_HOLD_MARGIN) $(FLOW_LIBS) $(FLOW_FAST_LIBS) $(CLK_PERIOD_PS))
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/cts.settings
+	$(call flow_stage,flow/clock_tree.tcl,$<,$@)
+
+# insertion and skew of each clock at every sink, one session a corner
+CLOCK_CHECK_CORNERS = slow typical fast
+CLOCK_CHECK_LIBS_slow = $(FLOW_LIBS)
+CLOCK_CHECK_LIBS_fast = $(FLOW_FAST_LIBS)
+CLOCK_CHECK_LIBS_typical = $(subst _FF_,_TT_,$(FLOW_FAST_LIBS))
+CLOCK_CHECK_LIMITS ?= --max-insertion 350 --max-skew 80
+clock-tree-check: $(FLOW_DIR)/clock_tree_check.txt
+
+$(FLOW_DIR)/reports/5_cts_clock_%.txt: $(FLOW_DIR)/5_cts.odb flow/check_clock_tree.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+
+$(FLOW_DIR)/clock_tree_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/5_cts_clock_$(corner).txt) flow/check_clock_tree.py
+	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Insertion and skew of each clock at its register and SRAM clock pins, per corner."""
+
+import argparse
+import sys
+from collections import defaultdict
+
+
+def read_arrivals(path):
+    corner = None
+    expected = None
+    arrivals = defaultdict(list)
+    problems = []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "corner" and len(fields) == 2:
+                corner = fields[1]
+            elif fields[0] == "pins" and len(fields) == 2:
+                expected = int(fields[1])
+            elif fields[0] == "error":
+                problems.append(f"{path}:{number}: {line.strip()}")
+            elif len(fields) == 5:
+                clock, master, pin, arrival, slew = fields
+                kind = "sram" if master.startswith("fakeram") else "flop"
+                arrivals[clock].append((float(arrival), float(slew), kind, pin))
+            else:
+                problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
+    found = sum(len(pins) for pins in arrivals.values())
+    if corner is None:
+        problems.append(f"{path}: no corner line")
+    if expected is None:
+        problems.append(f"{path}: no pin count, the report is cut short")
+    elif expected != found:
+        problems.append(f"{path}: {found} pins read, {expected} written")
+    if not found:
+        problems.append(f"{path}: no clock pins")
+    return corner, arrivals, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="arrival reports, one for each corner")
+    parser.add_argument("--max-insertion", type=float, required=True, help="ps, on the mean arrival")
+    parser.add_argument("--max-skew", type=float, required=True, help="ps, latest less earliest arrival")
+    parser.add_argument("--clocks", default="clk,host_clk", help="clocks that must be present")
+    args = parser.parse_args()
+
+    failures = []
+    print(f"{'clock':9} {'corner':7} {'pins':>6} {'srams':>5} {'mean ps':>8} {'min ps':>8} "
+          f"{'max ps':>8} {'skew ps':>8} {'sram ps':>15} {'slew ps':>8}")
+    for path in args.reports:
+        corner, arrivals, problems = read_arrivals(path)
+        failures += problems
+        for clock in args.clocks.split(","):
+            if clock not in arrivals:
+                failures.append(f"{path}: clock {clock} has no pins")
+        for clock, pins in sorted(arrivals.items()):
+            times = [arrival for arrival, _, _, _ in pins]
+            srams = [arrival for arrival, _, kind, _ in pins if kind == "sram"]
+            mean = sum(times) / len(times)
+            skew = max(times) - min(times)
+            sram_range = f"{min(srams):.1f}-{max(srams):.1f}" if srams else "-"
+            print(f"{clock:9} {corner:7} {len(pins):6d} {len(srams):5d} {mean:8.1f} {min(times):8.1f} "
+                  f"{max(times):8.1f} {skew:8.1f} {sram_range:>15} {max(s for _, s, _, _ in pins):8.1f}")
+            if mean > args.max_insertion:
+                failures.append(f"{clock} at {corner}: insertion {mean:.1f} ps over {args.max_insertion:g} ps")
+            if skew > args.max_skew:
+                early = min(pins)
+                late = max(pins)
+                failures.append(f"{clock} at {corner}: skew {skew:.1f} ps over {args.max_skew:g} ps "
+                                f"({early[3]} {early[0]:.1f} ps, {late[3]} {late[0]:.1f} ps)")
+    for failure in failures:
+        print("FAIL", failure)
+    if failures:
+        return 1
+    print(f"PASS insertion at most {args.max_insertion:g} ps and skew at most {args.max_skew:g} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
