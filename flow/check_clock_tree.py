@@ -8,6 +8,7 @@ from collections import defaultdict
 
 def read_arrivals(path):
     corner = None
+    wires = None
     expected = None
     arrivals = defaultdict(list)
     problems = []
@@ -18,6 +19,8 @@ def read_arrivals(path):
                 continue
             if fields[0] == "corner" and len(fields) == 2:
                 corner = fields[1]
+            elif fields[0] == "wires" and len(fields) == 2:
+                wires = fields[1]
             elif fields[0] == "pins" and len(fields) == 2:
                 expected = int(fields[1])
             elif fields[0] == "error":
@@ -29,8 +32,10 @@ def read_arrivals(path):
             else:
                 problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
     found = sum(len(pins) for pins in arrivals.values())
-    if corner is None:
-        problems.append(f"{path}: no corner line")
+    if corner is None or wires is None:
+        problems.append(f"{path}: no corner or wires line")
+    else:
+        corner = f"{corner}/{wires}"
     if expected is None:
         problems.append(f"{path}: no pin count, the report is cut short")
     elif expected != found:
@@ -49,7 +54,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    print(f"{'clock':9} {'corner':7} {'pins':>6} {'srams':>5} {'mean ps':>8} {'min ps':>8} "
+    print(f"{'clock':9} {'corner':22} {'pins':>6} {'srams':>5} {'mean ps':>8} {'min ps':>8} "
           f"{'max ps':>8} {'skew ps':>8} {'sram ps':>15} {'slew ps':>8}")
     for path in args.reports:
         corner, arrivals, problems = read_arrivals(path)
@@ -63,7 +68,7 @@ def main():
             mean = sum(times) / len(times)
             skew = max(times) - min(times)
             sram_range = f"{min(srams):.1f}-{max(srams):.1f}" if srams else "-"
-            print(f"{clock:9} {corner:7} {len(pins):6d} {len(srams):5d} {mean:8.1f} {min(times):8.1f} "
+            print(f"{clock:9} {corner:22} {len(pins):6d} {len(srams):5d} {mean:8.1f} {min(times):8.1f} "
                   f"{max(times):8.1f} {skew:8.1f} {sram_range:>15} {max(s for _, s, _, _ in pins):8.1f}")
             if mean > args.max_insertion:
                 failures.append(f"{clock} at {corner}: insertion {mean:.1f} ps over {args.max_insertion:g} ps")

@@ -10,15 +10,17 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] rc.tcl]
-if {[info exists ::env(FLOW_CHECK_ROUTED)] && $::env(FLOW_CHECK_ROUTED)} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+switch $::env(FLOW_CHECK_WIRES) {
+    placement {estimate_parasitics -placement}
+    global_routes {estimate_parasitics -global_routing}
+    extracted {extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
+    default {error "unknown wires $::env(FLOW_CHECK_WIRES)"}
 }
 
 # Clock gates are left out: their pins sit higher in the tree by design.
 set report [open $::env(FLOW_OUT) w]
 puts $report "corner $::env(FLOW_CHECK_CORNER)"
+puts $report "wires $::env(FLOW_CHECK_WIRES)"
 set count 0
 foreach pin [all_registers -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]

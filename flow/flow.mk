@@ -1,4 +1,4 @@
-# Layout stages from the floorplan through the clock tree, included after tools/tools.mk
+# Layout stages from the floorplan through global routing, included after tools/tools.mk
 
 FLOW_NETLIST ?= build/synth/seamount.v
 FLOW_DIR ?= build/flow
@@ -9,6 +9,9 @@ FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
 FLOW_CTS_MAX_SKEW ?= 50
 FLOW_HOLD_MARGIN ?= 10
+FLOW_GR_ADJUST_M2 ?= 0.5
+FLOW_GR_ADJUST_M3 ?= 0.3
+FLOW_GR_ADJUST_UPPER ?= 0.2
 
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -32,7 +35,7 @@ FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/placed.def
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
 export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS \
-	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN
+	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
 flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
@@ -41,7 +44,7 @@ flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 	$(PNR) $(PNR_FLAGS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
 	|| { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log; exit 1; }
 
-.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check
+.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check groute route
 
 flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -119,7 +122,8 @@ $(FLOW_DIR)/cts.settings: FORCE
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/cts.settings
 	$(call flow_stage,flow/clock_tree.tcl,$<,$@)
 
-# insertion and skew of each clock at every sink, one session a corner
+# insertion and skew of each clock at every sink, one session a corner, after the tree on
+# placement estimates, after global routing on its wires and after detailed routing on extracted wires
 CLOCK_CHECK_CORNERS = slow typical fast
 CLOCK_CHECK_LIBS_slow = $(FLOW_LIBS)
 CLOCK_CHECK_LIBS_fast = $(FLOW_FAST_LIBS)
@@ -128,9 +132,42 @@ CLOCK_CHECK_LIMITS ?= --max-insertion 350 --max-skew 80
 clock-tree-check: $(FLOW_DIR)/clock_tree_check.txt
 
 $(FLOW_DIR)/reports/5_cts_clock_%.txt: $(FLOW_DIR)/5_cts.odb flow/check_clock_tree.tcl flow/rc.tcl
-	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=placement FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+$(FLOW_DIR)/reports/6_groute_clock_%.txt: $(FLOW_DIR)/6_groute.odb flow/check_clock_tree.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=global_routes FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
 
 $(FLOW_DIR)/clock_tree_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/5_cts_clock_$(corner).txt) flow/check_clock_tree.py
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=extracted FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+
+$(FLOW_DIR)/groute_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/6_groute_clock_$(corner).txt) flow/check_clock_tree.py
+	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# global routing, with timing on its wires
+groute: $(FLOW_DIR)/6_groute.odb $(FLOW_DIR)/groute_clock_check.txt $(FLOW_DIR)/groute_congestion.png
+$(FLOW_DIR)/groute.settings: FORCE
+	@$(call content_stamp,flow/global_route.tcl flow/timing_report.tcl $(FLOW_CORNERS),$(FLOW_GR_ADJUST_M2) $(FLOW_GR_ADJUST_M3) $(FLOW_GR_ADJUST_UPPER) $(CLK_PERIOD_PS))
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/groute.settings
+	$(call flow_stage,flow/global_route.tcl,$<,$@)
+
+$(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/7_route_clock_$(corner).txt) flow/check_clock_tree.py
+	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# detailed routing and fill
+route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS)
+	$(call flow_stage,flow/detail_route.tcl,$<,$@)
+
+# routing demand after global routing, drawn by OpenROAD from the DEF
+$(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_picture.tcl
+	FLOW_IN=$(FLOW_DIR)/6_groute.def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/congestion_picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
+	test -s $@

@@ -1,9 +1,9 @@
 # Setup slack of the worst paths, gathered by the unit of their endpoint
 
-proc timing_by_unit {path} {
+proc timing_by_unit {path {wires "placement estimates"}} {
     set report [open $path w]
     set period [get_property [get_clocks clk] period]
-    puts $report "clk period $period ps, slow corner, placement estimates"
+    puts $report "clk period $period ps, slow corner, $wires"
     puts $report "worst slack [format %.1f [worst_slack -max]] ps, total negative slack [format %.0f [total_negative_slack -max]] ps"
     puts $report ""
 
