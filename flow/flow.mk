@@ -44,7 +44,7 @@ flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 	$(PNR) $(PNR_FLAGS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
 	|| { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log; exit 1; }
 
-.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check groute route
+.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check groute route gds
 
 flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -171,3 +171,13 @@ $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_pict
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/congestion_picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
 	test -s $@
+
+# GDS merge in KLayout; the SRAM views ship no layout and stay empty
+FLOW_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(FLOW_DIR)/seamount.gds
+$(FLOW_DIR)/seamount.gds: $(FLOW_DIR)/7_route.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/7_route.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(FLOW_LEFS)" \
+	    -rd gds_files="$(FLOW_GDS_CELLS)" -rd allow_empty="fakeram.*" > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	cat $(FLOW_DIR)/logs/gds.log
