@@ -27,7 +27,7 @@ SIGNOFF_CONFIG = signoff/seamount.toml
 EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),build/synth/seamount.v)
 EARLY_LAYOUT ?= $(FLOW_CI_DEF)
 
-.PHONY: synth eqcheck bench signoff ci clean FORCE
+.PHONY: synth eqcheck bench scan-check signoff ci clean FORCE
 
 # Stamps hold a hash of a stage's inputs and settings and are rewritten only when it changes,
 # so a stage reruns on a change of content and not on a touched file.
@@ -74,12 +74,21 @@ build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v $(EQ_NETLIST)
 bench:
 	bash tb/run.sh
 
+# Scan shift of the stitched netlist in the simulator, against the stitcher's chain report.
+# The netlist is not rebuilt here: the CI flow writes it.
+SCAN_NETLIST ?= $(FLOW_DIR)/3_scan_stitch.v
+SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
+SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) build/scan
+
+scan-check:
+	bash tools/scan_check.sh $(SCAN_ARGS)
+
 # sign-off of everything that the flow has built
 signoff: $(FLOW_SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
-CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan
 
 ci:
 	@mkdir -p build/ci; : > build/ci/steps.txt; failed=0; passed=0; \
@@ -92,7 +101,7 @@ ci:
 	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-model ci-reset ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan
+.PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan
 
 # reference model self-checks, and the committed cases equal to what the generator writes
 ci-model:
@@ -108,6 +117,11 @@ ci-signoff:
 
 ci-flow:
 	$(if $(FLOW_CI_TARGET),$(MAKE) --no-print-directory $(FLOW_CI_TARGET),@echo "flow/flow.mk names no CI target"; exit 1)
+
+# scan shift of the stitched netlist, and its self-test on a copy with chain 0 cut
+ci-scan:
+	bash tools/scan_check.sh $(SCAN_ARGS)
+	bash tools/scan_check.sh self-test $(SCAN_ARGS)
 
 ci-eqcheck: eqcheck
 
