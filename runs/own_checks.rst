@@ -43,6 +43,13 @@ sign-off command's own checks are not in this list.
    * - Reference model self-checks (``model/test_model.py``)
      - A copy of the model with floor and ceiling swapped
      - 9 of 31 tests fail
+   * - Clock insertion and skew check (``flow/check_clock_tree.py``)
+     - The arrivals of the first tree judged against a skew limit of 10 ps,
+       then against an insertion limit of 200 ps, and a copy of the SS
+       report cut after 100 lines
+     - Exit 1: "clk at slow: skew 41.1 ps over 10 ps" (and at TT and FF),
+       "clk at slow: insertion 253.7 ps over 200 ps", "no pin count, the
+       report is cut short"
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.

@@ -44,6 +44,14 @@ Runs
      - 0.100 (global placement)
      - not run
      - core 32,841 um2, cells and macros 17,842 um2 placed
+   * - `First clock tree and routing <clock_tree_first.rst>`_
+     - detailed routing, fill and GDS
+     - +50.7 ps at 1149 ps, +12.7 ps at 1111 ps (extracted)
+     - 0 ps
+     - +6.9 ps at FF (extracted)
+     - 23 gcell edges over the adjusted capacity, none short of tracks
+     - 0 in the router's check, KLayout not run
+     - core 32,841 um2, 56.9% utilization routed
 
 The own checks and the broken inputs that showed each of them failing are
 listed in `Own checks seen to fail <own_checks.rst>`_.
