@@ -50,6 +50,12 @@ sign-off command's own checks are not in this list.
      - Exit 1: "clk at slow: skew 41.1 ps over 10 ps" (and at TT and FF),
        "clk at slow: insertion 253.7 ps over 200 ps", "no pin count, the
        report is cut short"
+   * - Scan shift check (``make scan-check``)
+     - Copies of the one-lane stitched netlist with an SI moved to skip a
+       flop, with an SI left open, and with a clock gate's SE tied low
+     - "SCAN SHIFT FAIL" and exit 1 for each; the tracer reports the first
+       two and the simulation all three. CI runs a self-test on an open SI
+       on every landing
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.

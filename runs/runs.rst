@@ -53,5 +53,10 @@ Runs
      - 0 in the router's check, KLayout not run
      - core 32,841 um2, 56.9% utilization routed
 
+The scan shift of the stitched netlist, which has no place in the table, is
+recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
+chains of the one-lane netlist (1,578 or 1,579 flops on clk, 152 on host_clk)
+return their pattern.
+
 The own checks and the broken inputs that showed each of them failing are
 listed in `Own checks seen to fail <own_checks.rst>`_.
