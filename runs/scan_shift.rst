@@ -86,12 +86,17 @@ and the simulation fail.
 Not checked
 -----------
 
-The cells run without delays. In 528 links a flop on the root clock feeds a
-flop behind a clock gate. No bit was lost there, which we put down to the gate
-adding fewer zero-delay steps than the flop's output takes to reach the next
-flop's input.
-A netlist with a clock tree has deeper clock paths and may need a
-clock-to-output delay in the cell copies before this check can run on it.
-Timing of the shift itself is left to the shift-mode constraints. Only the
-netlist after stitching was checked, with one seed and both clocks in phase,
-and capture with ``scan_en`` low is not exercised.
+The routed netlist of the first clock tree run, written from its database
+in the build folder, passed as well with the same lengths. Its scan paths
+hold inverters from hold repair (26 on chain 0, 18 on chain 1, 2 on chain 2
+and 8 on chain 3), which the tracer counted, so the expected polarity did not
+change. That run has no chain report, so the traced lengths were expected.
+
+The cells run without delays. In 528 links of the one-lane netlist a flop on
+the root clock feeds a flop behind a clock gate, and no bit was lost there or
+behind the clock tree of the routed netlist. We put that down to the flop
+model taking more zero-delay steps from its clock to the next flop's input
+than the clock path does, and a cell copy with a clock-to-output delay would
+remove the dependence. Timing of the shift itself is left to the shift-mode
+constraints. The check ran with one seed and both clocks in phase, and
+capture with ``scan_en`` low is not exercised.
