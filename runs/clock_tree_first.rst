@@ -153,6 +153,36 @@ links from ``QN`` to ``SI`` are a few microns long, and the SDFH's hold time
 on ``SI`` is timed in the functional mode too. Placement went from 54.4% to
 56.9% utilization with these buffers.
 
+The count follows the number of ends under the hold margin, not the size of
+the cells. We reran the tree stage on the same placement with other margins,
+and with the HB delay cells freed (the setup bars every ``*xp*`` cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin, cells
+     - Ends under the margin
+     - Hold buffers after the tree
+   * - 10 ps, buffers (this run)
+     - 5,545
+     - 6,189
+   * - 10 ps, with HB delay cells
+     - 5,533
+     - 5,721
+   * - 5 ps, buffers
+     - 2,404
+     - 4,525
+   * - 5 ps, with HB delay cells
+     - 2,407
+     - 4,107
+   * - 0 ps, buffers
+     - 746
+     - 2,511
+
+The delay cells save little, so the setup keeps them barred. The margin stays
+at 10 ps until sign-off's extraction shows how much of it the routed hold
+slack needs.
+
 .. list-table::
    :header-rows: 1
 
@@ -198,11 +228,54 @@ check found no violation after fill, and ``check_wiring`` found no fault. The
 GDS merge placed the cells' layouts from the kit and left only the three SRAM
 masters empty, since their views ship no layout.
 
+Sign-off on the routed layout
+-----------------------------
+
+Sign-off's slack, clocks and electrical checks were run on the routed DEF,
+through a copy of the configuration in the build folder that names it. They
+took 23 minutes, most of it in the clock audit at SS::
+
+    PASS  clocks       16 of 16 items passed, 1384 s
+    PASS  slack        36 of 36 items passed, 652 s
+    FAIL  electrical   12 of 13 items passed, 651 s
+            fail port_buffers: 18 ports meet logic with no buffer or pad between: host_req_ready, host_req_spread[0], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Router's extraction
+   * - Setup slack, func, SS, 1149 ps
+     - +59.0 ps
+     - +50.7 ps
+   * - Hold slack, FF
+     - +6.7 ps
+     - +6.9 ps
+   * - Clock latency
+     - 231 ps
+     - 246 ps mean at SS, with late derates
+   * - Clock skew
+     - 38.1 ps
+     - 41.2 ps at SS
+   * - Port skew
+     - 16.6 ps
+     -
+   * - Clock slew
+     - 42.5 ps
+     - 43.6 ps at TT
+
+The port buffer failure is not the tree's. The placement stages put no buffer
+on the ports, and 18 host ports (``host_req_ready``, ``host_req_valid``,
+``host_req_spread``) reach logic gates directly. It was present in the placed
+database already and needs ``buffer_ports`` or its like before the repair of
+the placement.
+
 Not checked
 -----------
 
-Sign-off was not run on this layout, so the slack above is the router's own
-extraction and not sign-off's. The shift mode was not timed. KLayout DRC and
-LVS, IR drop, power and equivalence of the routed netlist were not run.
-The insertion and skew check was also seen to fail once, with a skew limit of
-10 ps and an insertion limit of 200 ps, as listed in the record of own checks.
+The other sign-off checks (routing, DRC, LVS, IR drop, power, equivalence of
+the routed netlist and the rest) were not run on this layout, and neither was
+KLayout's DRC on the GDS. The insertion and skew check was seen to fail once,
+with a skew limit of 10 ps and an insertion limit of 200 ps, as listed in the
+record of own checks.
