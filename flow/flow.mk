@@ -1,4 +1,4 @@
-# Layout stages from the floorplan through global routing, included after tools/tools.mk
+# Layout stages from the floorplan through routing and the GDS, included after tools/tools.mk
 
 FLOW_NETLIST ?= build/synth/seamount.v
 FLOW_DIR ?= build/flow
