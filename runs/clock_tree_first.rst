@@ -9,7 +9,8 @@ of the same netlist, with the default settings of ``flow/flow.mk``
 (``-max_skew`` 50 ps, hold margin 10 ps, global routing adjustments of 0.5 on
 M2, 0.3 on M3 and 0.2 above). From the placed database to the GDS took under
 four minutes: 58 s for the tree and repair, 35 s for global routing, 26 s for
-detailed routing and fill, and 67 s for the merge.
+detailed routing and fill, and 67 s for the merge. A second run of ``make clock-tree groute route gds`` in
+a fresh build folder took 3 minutes 53 seconds and gave the same figures.
 
 Clock trees
 -----------
