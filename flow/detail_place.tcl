@@ -6,6 +6,10 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $routing_layers
 
+# a buffer at every data port, so that no port drives or is driven by a flop or gate directly;
+# the clocks and scan_en, which case analysis holds, are left out
+buffer_ports -inputs -outputs
+
 # slew, capacitance and long wires, the scan nets included
 estimate_parasitics -placement
 repair_design
