@@ -83,9 +83,17 @@ SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) build/scan
 scan-check:
 	bash tools/scan_check.sh $(SCAN_ARGS)
 
-# sign-off of everything that the flow has built
-signoff: $(FLOW_SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# SLVT share and utilization of the routed layout
+cells-check: $(FLOW_DIR)/7_route.def
+	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
+
+# sign-off of everything that the flow has built, with the project's own checks beside it:
+# four-state reset, scan shift, clock insertion and skew on the routed wires, SLVT share
+signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt
+	bash tools/reset_check.sh
+	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory cells-check
+	signoff run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST)) -j $(THREADS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan

@@ -31,7 +31,7 @@ FLOW_CI_TARGET = flow-ci
 FLOW_CI_NETLIST = $(FLOW_DIR)/3_scan_stitch.v
 FLOW_CI_DEF = $(FLOW_DIR)/3_scan_stitch.def
 FLOW_CHECK_TARGET = flow-check
-FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/placed.def
+FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/7_route.def $(FLOW_DIR)/seamount.gds
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
 export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS \
@@ -164,6 +164,8 @@ $(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLO
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS)
 	$(call flow_stage,flow/detail_route.tcl,$<,$@)
+$(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
+	test -s $@
 
 # routing demand after global routing, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_picture.tcl

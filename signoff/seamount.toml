@@ -2,9 +2,15 @@
 include = "signoff/seamount.limits.toml"
 design = "design.json"
 
+# where make leaves the synthesized netlist and the layout
+[vars]
+synth_dir = "build/synth"
+flow_dir = "build/flow"
+
 [files]
-synth = "build/synth/seamount.v"
-def = "build/flow/placed.def"
+synth = "$synth_dir/seamount.v"
+def = "$flow_dir/7_route.def"
+gds = "$flow_dir/seamount.gds"
 
 # modes
 [[mode]]
