@@ -56,12 +56,6 @@ modes = ["func"]
 stages = 3
 reason = "host reset pin, asynchronous to host_clk, reaches only its three-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "host_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan cells whose scan input follows the chain, so the reset paths are not used"
-
 # snapshot handshake between host_clk and clk
 [[crossing]]
 scheme = "synchroniser"
@@ -84,3 +78,9 @@ reason = "requested spread, held from before the request rises until it falls; t
 scheme = "qualified"
 from = ["u_snapshot.g_slot*.level_pair"]
 reason = "512-bit snapshot register, loaded before the acknowledge rises and held until the request falls; the host reads it only on the synchronized acknowledge"
+
+# ports that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]", "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]", "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]", "upd_data[85]", "upd_data[86]", "upd_data[87]", "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]", "upd_data[96]", "upd_data[97]", "upd_data[98]", "upd_data[99]"]
+reason = "bits 99 to 64 of an update beat carry no field of any beat type, so the ingress never reads them"
