@@ -52,6 +52,14 @@ Runs
      - 23 gcell edges over the adjusted capacity, none short of tracks
      - 0 in the router's check, KLayout not run
      - core 32,841 um2, 56.9% utilization routed
+   * - `First whole sign-off run <route_signoff_first.rst>`_
+     - GDS, whole sign-off
+     - +34.5 ps at 1149 ps, -3.5 ps at 1111 ps
+     - 0 ps at 1149 ps, -6 ps at 1111 ps
+     - +7.1 ps at FF
+     - 38 edges by one track (global route), 0 after detailed route
+     - 0 router violations; sign-off DRC in pending
+     - core 32,841 um2, 56.8% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
