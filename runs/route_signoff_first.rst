@@ -76,10 +76,22 @@ report::
     FAIL  gatesim      24 of 25 items passed, 3234 s
             fail pending/*: nothing fails under the pending row seamount:gatesim: remove the row
 
+    FAIL  drc          3 of 4 items passed, 3926 s
+            fail pending/*: nothing fails under the pending row seamount:drc: remove the row
+            note: 38583 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 4038 s
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL seamount (not signed off): 6 passed; failed: coverage, gatesim, equiv, rtl, ...
+
 The same "nothing fails under the pending row" line stood for antenna,
 placement, grid, equiv, electrical, parasitics, corners, power, coverage,
-macros, routing, rtl, exceptions, constrained, clocks and sdc. Those rows were
-removed.
+macros, routing, rtl, exceptions, constrained, clocks and sdc. Those rows, and
+the drc row, were removed. Sign-off's own figures: setup slack +42.5 ps and
+hold slack +3.7 ps over both modes and all corners, power 61.3 mW, 464,620 um
+of signal wire, 47,404 timed endpoints. The DRC deck ran on 72 of the die's
+360 windows of 10 um, as sign-off does for a die of this size. The whole run
+took 67 minutes with four jobs.
 
 The two real misses were in the configuration, not the layout:
 
@@ -89,7 +101,9 @@ The two real misses were in the configuration, not the layout:
 - ``crossings``: an entry for the resets in shift mode matched nothing,
   because sign-off does not search the shift mode. It was removed.
 
-Neither fix has been rerun yet, so both rows stay in the pending list.
+Neither fix has been rerun yet, so both rows stay in the pending list, with
+the row for ``record``: ``runs/signoff.csv`` is written by a whole run with
+``--record``, which this one was not.
 
 Notes that sign-off printed and that bound these results: paths through the
 SRAMs are estimates, because their timing views are typical only; one set of

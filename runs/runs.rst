@@ -58,7 +58,7 @@ Runs
      - 0 ps at 1149 ps, -6 ps at 1111 ps
      - +7.1 ps at FF
      - 38 edges by one track (global route), 0 after detailed route
-     - 0 router violations; sign-off DRC in pending
+     - 0 router violations; sign-off DRC clean beyond stock rules
      - core 32,841 um2, 56.8% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
