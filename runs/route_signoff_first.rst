@@ -101,9 +101,19 @@ The two real misses were in the configuration, not the layout:
 - ``crossings``: an entry for the resets in shift mode matched nothing,
   because sign-off does not search the shift mode. It was removed.
 
-Neither fix has been rerun yet, so both rows stay in the pending list, with
-the row for ``record``: ``runs/signoff.csv`` is written by a whole run with
-``--record``, which this one was not.
+A rerun of those two checks on the same layout
+(``signoff run ... --only structure,crossings``) then passed both::
+
+    FAIL  structure    7 of 8 items passed, 79 s
+            fail pending/*: nothing fails under the pending row seamount:structure: remove the row
+            note: unread inputs that are listed: 36
+    FAIL  crossings    8 of 9 items passed, 178 s
+            fail pending/*: nothing fails under the pending row seamount:crossings: remove the row
+
+Their rows were removed. The row for ``record`` stays: ``runs/signoff.csv``
+is written by a whole run with ``--record``, which this one was not. The next
+whole run, with the pending list as it now stands, is expected to leave only
+that row open; it has not been run.
 
 Notes that sign-off printed and that bound these results: paths through the
 SRAMs are estimates, because their timing views are typical only; one set of
