@@ -27,7 +27,7 @@ SIGNOFF_CONFIG = signoff/seamount.toml
 EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),build/synth/seamount.v)
 EARLY_LAYOUT ?= $(FLOW_CI_DEF)
 
-.PHONY: synth eqcheck bench scan-check signoff ci clean FORCE
+.PHONY: synth eqcheck bench scan-check cells-check signoff ci clean FORCE
 
 # Stamps hold a hash of a stage's inputs and settings and are rewritten only when it changes,
 # so a stage reruns on a change of content and not on a touched file.

@@ -5,7 +5,7 @@ import sys
 
 from lefdef import read_def, read_lef
 
-PHYSICAL = ("TAPCELL", "FILLER", "FILLERxp5", "DECAP")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def flavour(master):
