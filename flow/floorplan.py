@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.6, help="width over height")
+    parser.add_argument("--core", help="fixed core outline WIDTHxHEIGHT in um, in place of the one from --utilization")
     parser.add_argument("--halo", type=float, default=2.16)
     parser.add_argument("--channel", type=float, default=15.12)
     parser.add_argument("--margin", type=float, default=2.16, help="core to die edge")
@@ -142,9 +143,14 @@ def main():
     macro_area = sum(masters[i.master].area for i in instances.values() if masters[i.master].kind.startswith("BLOCK"))
     region_area = logic_by_region(instances, masters)
     cell_area = sum(region_area.values())
-    core_area = (cell_area + macro_area) / args.utilization
-    height = snap(math.sqrt(core_area / args.aspect), HEIGHT_GRID)
-    width = snap(core_area / height, X_GRID)
+    if args.core:
+        width, height = (float(value) for value in args.core.lower().split("x"))
+        if abs(snap(width, X_GRID) - width) > 1e-6 or abs(snap(height, HEIGHT_GRID) - height) > 1e-6:
+            sys.exit(f"floorplan: core {args.core} is off the {X_GRID} x {HEIGHT_GRID} um grid")
+    else:
+        core_area = (cell_area + macro_area) / args.utilization
+        height = snap(math.sqrt(core_area / args.aspect), HEIGHT_GRID)
+        width = snap(core_area / height, X_GRID)
     utilization = (cell_area + macro_area) / (width * height)
 
     ladder, book, trigger, definitions = find_macros(instances, masters)
@@ -288,7 +294,7 @@ def main():
 
     print(f"cells {cell_area:9.1f} um2 with scan flops, macros {macro_area:9.1f} um2")
     print(f"core  {width:.3f} x {height:.3f} um = {width * height:.1f} um2, aspect {width / height:.2f}, "
-          f"utilization {utilization:.1%}")
+          f"utilization {utilization:.1%}, {'outline fixed' if args.core else 'outline from this netlist'}")
     print(f"die   {plan['die'][2]:.3f} x {plan['die'][3]:.3f} um = {plan['die'][2] * plan['die'][3]:.1f} um2")
     print(f"west band {west_width:.2f} um, bank rows {row_length:.2f} um, east region {width - row_end:.2f} um, "
           f"middle band {middle_top - middle_bottom:.2f} um")

@@ -5,6 +5,9 @@ FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/seamount_func.sdc
 FLOW_UTILIZATION ?= 0.53
 FLOW_ASPECT ?= 1.6
+# Core outline fixed at RTL freeze: the frozen netlist's cells with scan flops (8,470 um2) and
+# macros (8,940 um2) fill 53.0% of it at 1.62:1. Empty, the outline follows each netlist.
+FLOW_CORE ?= 230.364x142.560
 FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
 FLOW_CTS_MAX_SKEW ?= 50
@@ -52,14 +55,14 @@ place: $(FLOW_DIR)/placed.def
 
 # stage settings, hashed so that a changed value reruns its stage
 $(FLOW_DIR)/floorplan.settings: FORCE
-	@$(call content_stamp,flow/floorplan.py flow/lefdef.py,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_LEFS))
+	@$(call content_stamp,flow/floorplan.py flow/lefdef.py,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORE) $(FLOW_LEFS))
 $(FLOW_DIR)/place.settings: FORCE
 	@$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON),$(FLOW_PLACE_DENSITY) $(FLOW_SEED) $(FLOW_LIBS) $(CLK_PERIOD_PS))
 
 # floorplan
 $(FLOW_DIR)/floorplan_plan.tcl: $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.settings
 	python3 flow/floorplan.py $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
-	    --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) \
+	    --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) $(if $(FLOW_CORE),--core $(FLOW_CORE)) \
 	    --tcl $@ --json $(FLOW_DIR)/floorplan_plan.json | tee $(FLOW_DIR)/floorplan_plan.txt
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl flow/power_grid.tcl \
