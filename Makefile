@@ -15,6 +15,7 @@ export CLK_PERIOD_PS
 #   FLOW_CI_DEF          its placed DEF, for the early sign-off run
 #   FLOW_CHECK_TARGET    the floorplan and scan check of the placed design
 #   FLOW_SIGNOFF_INPUTS  the files that a full sign-off run reads
+#   FLOW_FINAL_NETLIST   the routed netlist, for the scan shift check
 #   FLOW_BUILD_DIRS      its build folders, for clean
 include tools/tools.mk
 -include flow/flow.mk
@@ -78,7 +79,8 @@ bench:
 # The netlist is not rebuilt here: the CI flow writes it.
 SCAN_NETLIST ?= $(FLOW_DIR)/3_scan_stitch.v
 SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
-SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) build/scan
+SCAN_OUT ?= build/scan
+SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_OUT)
 
 scan-check:
 	bash tools/scan_check.sh $(SCAN_ARGS)
@@ -88,12 +90,16 @@ cells-check: $(FLOW_DIR)/7_route.def
 	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
 
 # sign-off of everything that the flow has built, with the project's own checks beside it:
-# four-state reset, scan shift, clock insertion and skew on the routed wires, SLVT share
-signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt
+# four-state reset, scan shift of the routed netlist, clock insertion and skew on the routed
+# wires, SLVT share and utilization. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+# jobs of the whole run, which needs about 30 GB at four
+SIGNOFF_JOBS ?= 4
+signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
 	bash tools/reset_check.sh
-	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_FINAL_NETLIST) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_routed
 	$(MAKE) --no-print-directory cells-check
-	signoff run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST)) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan

@@ -1,7 +1,11 @@
 # Electrical setting, resets and crossings shared by the functional and shift modes
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model for the chip level is written without the driver, which would otherwise
+# add its delay to every arc from an input.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation

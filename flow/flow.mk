@@ -35,6 +35,7 @@ FLOW_CI_NETLIST = $(FLOW_DIR)/3_scan_stitch.v
 FLOW_CI_DEF = $(FLOW_DIR)/3_scan_stitch.def
 FLOW_CHECK_TARGET = flow-check
 FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/7_route.def $(FLOW_DIR)/seamount.gds
+FLOW_FINAL_NETLIST = $(FLOW_DIR)/handoff/seamount.v
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
 export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS \
@@ -186,3 +187,25 @@ $(FLOW_DIR)/seamount.gds: $(FLOW_DIR)/7_route.odb flow/gds_merge.py
 	    -rd gds_files="$(FLOW_GDS_CELLS)" -rd allow_empty="fakeram.*" > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	cat $(FLOW_DIR)/logs/gds.log
+
+# Hand-off views for chip integration: GDS, abstract LEF, netlist, and a timing model, SPEF
+# and SDC at each corner
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_CORNERS = slow typical fast
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/seamount.gds $(HANDOFF_DIR)/seamount.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/seamount_$(corner).lib)
+
+$(HANDOFF_DIR)/seamount.gds: $(FLOW_DIR)/seamount.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/seamount.v: $(FLOW_DIR)/7_route.odb flow/handoff_layout.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	$(call flow_stage,flow/handoff_layout.tcl,$<,$@)
+	test -s $(HANDOFF_DIR)/seamount.lef
+
+$(HANDOFF_DIR)/seamount_%.lib: $(FLOW_DIR)/7_route.odb flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(call flow_stage,flow/handoff.tcl,$<,$@,FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+	test -s $(HANDOFF_DIR)/seamount_$*.spef
