@@ -127,7 +127,7 @@ ci-reset:
 	bash tools/reset_check.sh self-test
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/signoff
 
 ci-flow:
 	$(if $(FLOW_CI_TARGET),$(MAKE) --no-print-directory $(FLOW_CI_TARGET),@echo "flow/flow.mk names no CI target"; exit 1)
