@@ -93,7 +93,7 @@ cells-check: $(FLOW_DIR)/7_route.def
 # four-state reset, scan shift of the routed netlist, clock insertion and skew on the routed
 # wires, SLVT share and utilization. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# jobs of the whole run, which needs about 30 GB at four
+# jobs of the whole run; its memory grows with them
 SIGNOFF_JOBS ?= 4
 signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
 	bash tools/reset_check.sh
