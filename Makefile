@@ -150,7 +150,7 @@ clean:
 
 FORCE:
 
-# the README's picture: the placed layout scaled to 800 pixels
+# the README's picture: the routed layout scaled to 800 pixels
 .PHONY: readme-picture
-readme-picture: $(FLOW_DIR)/placed.png
-	convert $< -resize 800x -colors 64 doc/images/placed.png
+readme-picture: $(FLOW_DIR)/routed.png
+	convert $< -resize 800x -colors 64 doc/images/routed.png

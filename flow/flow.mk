@@ -93,6 +93,12 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	test -s $@
 
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/7_route.def flow/picture.tcl
+	FLOW_IN=$< FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/routed_picture.log; exit 1; }
+	test -s $@
+
 # region densities after the first placement
 flow-densities: $(FLOW_DIR)/region_density.txt
 $(FLOW_DIR)/region_density.txt: $(FLOW_DIR)/3_scan_stitch.def $(FLOW_DIR)/floorplan_plan.tcl flow/region_density.py flow/lefdef.py
@@ -165,7 +171,7 @@ $(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLO
 	cat $@
 
 # detailed routing and fill
-route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt
+route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS)
 	$(call flow_stage,flow/detail_route.tcl,$<,$@)
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb

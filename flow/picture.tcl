@@ -1,8 +1,9 @@
-# Picture of the placed design: macros, cells and pins, with the supply nets left out
+# Picture of a placed or routed design: macros, cells, wires and pins, without supply nets and fill
 
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
 }
 read_def $::env(FLOW_IN)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUT)
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} $::env(FLOW_OUT)
