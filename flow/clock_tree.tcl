@@ -95,6 +95,8 @@ foreach entry $sram_pins {
     puts "[$sram getName] clk from [$parent getName], beside leaf [$leaf_buffer getName] [expr {$best_distance / 1000.0}] um away"
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # non-default rule on every clock net
 assign_ndr -ndr clock_double -all_clocks
 
