@@ -623,8 +623,8 @@ ECO revision
 The 900 MHz revision is a scripted ECO on the routed 870 MHz database. The
 RTL, logic, floorplan, pins and clock tree stay frozen. Rounds may resize
 cells, swap Vt within the SLVT cap of 32% of cells, add or remove buffers and
-move cells, and together they may touch at most 3% of the instances (about
-1,560 at 52,000). No flops are added, and insertion and skew still hold.
+move cells, and together they may touch at most 3% of the instances (1,802
+of the 60,085 in the routed base revision). No flops are added, and insertion and skew still hold.
 
 Floorplan
 ---------
@@ -650,9 +650,28 @@ M4 tracks (2.16 um) in height and to 0.108 um in width. The macros take:
    * - All macros
      - 8,939.7 um2
 
-The outline is recomputed from the netlist of the one-lane RTL and frozen
-with it. Its figures, and those of the earlier two-lane placements, are in
-the README and in runs/.
+The outline was computed from the netlist of the frozen RTL (commit d25ff02)
+and is now fixed in the flow's settings, so that later netlists no longer
+move it. That netlist has 8,470 um2 of standard cells with scan flops, which
+with the macros fill 53.0% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 234.684 um
+     - 146.880 um
+     - 34,470 um2
+   * - Core
+     - 230.364 um
+     - 142.560 um
+     - 32,841 um2
+
+The core is 1.62:1, and the die adds a margin of 2.16 um on every side.
 
 Macros stay in R0 or MY, so their M4 pins (all on one side of the macro)
 face a channel or the logic they serve. They sit flush with the core edge
@@ -814,7 +833,15 @@ Test structure
 
 The block has full scan. Synthesis maps flops to ``DFFHQN`` cells, and after
 the floorplan every flop is swapped for an ``SDFH`` scan flop. The chains are
-stitched by location after a first global placement.
+stitched by location after a first global placement. Once the clock tree is
+built, the flops between the first and the last of each chain are reordered
+so that the chain takes all the flops of one clock leaf before it moves to
+the nearest flop of another leaf. A hop between two leaves can meet a capture
+clock that arrives later than the launch, and the scan input then needs a hold
+buffer. A hop inside one leaf has no skew, and the direct connection meets
+hold with about 12 ps to spare at FF. The reorder cut the hops between leaves
+from 7,354 to 712 and the hold buffers of the routed block from about 8,000 to
+about 2,500.
 
 .. list-table::
    :header-rows: 1
@@ -906,5 +933,6 @@ Synthesis gave 82,633 cells with two lanes and 49,828 with one (11,200 of
 them registers), so one lane comes nearest the estimate and
 ``PRICING_LANES`` is 1. One lane prices a spread every 8 cycles, which the
 specification accepts, and meets the latency of 24 cycles with the cycle
-table above. The hold cells on the SRAM inputs add up to about 2,150
-instances, and placement adds tap cells and repair buffers.
+table above. The routed block has 60,085 instances: 55,825 standard cells
+(about 2,600 of them hold buffers from repair), 4,248 tap cells and the 12 macros, with
+fill left out.
