@@ -60,6 +60,30 @@ Runs
      - 38 edges by one track (global route), 0 after detailed route
      - 0 router violations; sign-off DRC clean beyond stock rules
      - core 32,841 um2, 56.8% utilization
+   * - `Scan order by clock leaf <scan_reorder.rst>`_
+     - detailed routing, fill and GDS
+     - +32.6 ps at 1149 ps, -5.3 ps at 1111 ps
+     - 0 ps at 1149 ps, -13 ps at 1111 ps
+     - +7.9 ps at FF
+     - 25 edges by one track (global route), 0 after detailed route
+     - 0 router violations
+     - core 32,841 um2, 55.4% utilization, 2,633 hold buffers against 8,010
+   * - `Base revision sign-off from a clean checkout <signoff_base.rst>`_, 9aa1131
+     - whole ``make signoff`` from an empty build, SIGNOFF PASS (lock not compared)
+     - +42.5 ps at 1149 ps (sign-off)
+     - 0 ps
+     - +3.7 ps at FF (sign-off)
+     - 38 edges by one track (global route), 0 after detailed route
+     - 0 beyond stock rules
+     - core 32,841 um2, 56.8% utilization
+   * - `Base revision sign-off from a clean checkout <signoff_base.rst>`_, d0a2e0f
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +39.3 ps at 1149 ps (sign-off)
+     - 0 ps
+     - +4.4 ps at FF (sign-off)
+     - 25 edges by one track (global route), 0 after detailed route
+     - 0 beyond stock rules
+     - core 32,841 um2, 55.4% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
