@@ -56,6 +56,18 @@ sign-off command's own checks are not in this list.
      - "SCAN SHIFT FAIL" and exit 1 for each; the tracer reports the first
        two and the simulation all three. CI runs a self-test on an open SI
        on every landing
+   * - Scan shift check on the routed netlist (``make signoff``)
+     - The hand-off netlist of commit d0a2e0f with the scan input of one
+       flop of chain 0 left open
+     - Exit 1: "pin SI of u_cfg.staging[2][0]$_DFFE_PP_ is open", "614 scan
+       flops are on no chain", chain 0 FAIL in the simulation
+   * - SLVT share and utilization (``flow/check_cells.py``)
+     - The routed DEF of commit d0a2e0f (12.7% SLVT) judged against a limit
+       of 5%
+     - Exit 1: "SLVT share over the limit"
+   * - Fixed outline (``flow/floorplan.py --core``)
+     - An outline of 230.3 x 142.560 um, off the 0.108 um grid
+     - Exit 1: "core 230.3x142.560 is off the 0.108 x 2.16 um grid"
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.
