@@ -1,13 +1,6 @@
 # Clock arrival at every register and SRAM clock pin, one corner a session
 
-foreach lef $::env(FLOW_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(FLOW_CHECK_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(FLOW_IN)
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] corner_session.tcl]
 read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 switch $::env(FLOW_CHECK_WIRES) {

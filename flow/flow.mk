@@ -48,6 +48,11 @@ flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 	$(PNR) $(PNR_FLAGS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
 	|| { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $(3))).log; exit 1; }
 
+# $(call picture_stage,SCRIPT,DEF,OUTPUT): a picture drawn by OpenROAD, its log beside the stages' logs
+picture_stage = mkdir -p $(FLOW_DIR)/logs && FLOW_IN=$(2) FLOW_OUT=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit -threads $(THREADS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3)))_picture.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/logs/$(notdir $(basename $(3)))_picture.log; exit 1; }
+
 .PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check groute route gds
 
 flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
@@ -88,15 +93,11 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/4_detail_place.odb flow/write_def.tcl
 # picture of the placed design, drawn by OpenROAD from the DEF
 flow-picture: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	FLOW_IN=$< FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	$(call picture_stage,flow/picture.tcl,$<,$@)
 	test -s $@
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/7_route.def flow/picture.tcl
-	FLOW_IN=$< FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/routed_picture.log; exit 1; }
+	$(call picture_stage,flow/picture.tcl,$<,$@)
 	test -s $@
 
 # region densities after the first placement
@@ -128,30 +129,32 @@ $(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_plan.
 # clock trees and timing repair at both corners
 clock-tree: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_tree_check.txt
 $(FLOW_DIR)/cts.settings: FORCE
-	@$(call content_stamp,flow/clock_tree.tcl $(FLOW_CORNERS),$(FLOW_CTS_MAX_SKEW) $(FLOW_HOLD_MARGIN) $(FLOW_LIBS) $(FLOW_FAST_LIBS) $(CLK_PERIOD_PS))
+	@$(call content_stamp,flow/clock_tree.tcl flow/scan_reorder.tcl $(FLOW_CORNERS),$(FLOW_CTS_MAX_SKEW) $(FLOW_HOLD_MARGIN) $(FLOW_LIBS) $(FLOW_FAST_LIBS) $(CLK_PERIOD_PS))
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/cts.settings
 	$(call flow_stage,flow/clock_tree.tcl,$<,$@)
+
+# libraries of each corner, for the sessions that time one corner alone
+CORNER_LIBS_slow = $(FLOW_LIBS)
+CORNER_LIBS_fast = $(FLOW_FAST_LIBS)
+CORNER_LIBS_typical = $(subst _FF_,_TT_,$(FLOW_FAST_LIBS))
 
 # insertion and skew of each clock at every sink, one session a corner, after the tree on
 # placement estimates, after global routing on its wires and after detailed routing on extracted wires
 CLOCK_CHECK_CORNERS = slow typical fast
-CLOCK_CHECK_LIBS_slow = $(FLOW_LIBS)
-CLOCK_CHECK_LIBS_fast = $(FLOW_FAST_LIBS)
-CLOCK_CHECK_LIBS_typical = $(subst _FF_,_TT_,$(FLOW_FAST_LIBS))
 CLOCK_CHECK_LIMITS ?= --max-insertion 350 --max-skew 80
 clock-tree-check: $(FLOW_DIR)/clock_tree_check.txt
 
-$(FLOW_DIR)/reports/5_cts_clock_%.txt: $(FLOW_DIR)/5_cts.odb flow/check_clock_tree.tcl flow/rc.tcl
-	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=placement FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
-$(FLOW_DIR)/reports/6_groute_clock_%.txt: $(FLOW_DIR)/6_groute.odb flow/check_clock_tree.tcl flow/rc.tcl
-	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=global_routes FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+$(FLOW_DIR)/reports/5_cts_clock_%.txt: $(FLOW_DIR)/5_cts.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=placement FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
+$(FLOW_DIR)/reports/6_groute_clock_%.txt: $(FLOW_DIR)/6_groute.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=global_routes FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
 
 $(FLOW_DIR)/clock_tree_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/5_cts_clock_$(corner).txt) flow/check_clock_tree.py
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
-$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/rc.tcl
-	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=extracted FLOW_CHECK_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl
+	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=extracted FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
 
 $(FLOW_DIR)/groute_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/6_groute_clock_$(corner).txt) flow/check_clock_tree.py
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
@@ -179,9 +182,7 @@ $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
 
 # routing demand after global routing, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_picture.tcl
-	FLOW_IN=$(FLOW_DIR)/6_groute.def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/congestion_picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
+	$(call picture_stage,flow/congestion_picture.tcl,$(FLOW_DIR)/6_groute.def,$@)
 	test -s $@
 
 # GDS merge in KLayout; the SRAM views ship no layout and stay empty
@@ -211,7 +212,7 @@ $(HANDOFF_DIR)/seamount.v: $(FLOW_DIR)/7_route.odb flow/handoff_layout.tcl flow/
 	$(call flow_stage,flow/handoff_layout.tcl,$<,$@)
 	test -s $(HANDOFF_DIR)/seamount.lef
 
-$(HANDOFF_DIR)/seamount_%.lib: $(FLOW_DIR)/7_route.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/seamount_%.lib: $(FLOW_DIR)/7_route.odb flow/handoff.tcl flow/corner_session.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
-	$(call flow_stage,flow/handoff.tcl,$<,$@,FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(CLOCK_CHECK_LIBS_$*)")
+	$(call flow_stage,flow/handoff.tcl,$<,$@,FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
 	test -s $(HANDOFF_DIR)/seamount_$*.spef

@@ -2,16 +2,9 @@
 # Each corner runs in a session of its own, because with several corners loaded the fast
 # model takes the slow corner's clock-to-output and hides hold misses at the chip level.
 
-foreach lef $::env(FLOW_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(FLOW_VIEW_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(FLOW_IN)
+source [file join [file dirname [info script]] corner_session.tcl]
 
 # The model leaves out the port driver, which the chip level gives from its own netlist.
-set ::clock_tree_built 1
 set ::timing_model_view 1
 read_sdc $::env(FLOW_SDC)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

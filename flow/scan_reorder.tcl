@@ -37,24 +37,13 @@ proc reorder_next_flop {net} {
     return ""
 }
 
-# buffer chain from an input port
-proc reorder_port_net {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            return [reorder_port_net [[$inst findITerm Y] getNet]]
-        }
-    }
-    return $net
-}
-
 set reorder_report [open $::env(FLOW_DIR)/reports/scan_reorder.txt w]
 puts $reorder_report [format "%-5s %6s %7s %12s %12s %12s %12s" chain flops leaves "hops before" "hops after" "wire before" "wire after"]
 set index 0
 while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
     # the chain as stitched
     set order {}
-    set flop [reorder_next_flop [reorder_port_net [$port getNet]]]
+    set flop [reorder_next_flop [$port getNet]]
     while {$flop ne ""} {
         lappend order $flop
         set flop [reorder_next_flop [[$flop findITerm QN] getNet]]
