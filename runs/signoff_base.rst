@@ -16,6 +16,11 @@ empty build folder, on the frozen RTL (commit d25ff02) and the fixed outline.
   whole run), both with the default 4 threads. This run compared the locked
   limits and is the one recorded in ``runs/signoff.csv``.
 
+Commit 285c1d9 later reorganized the flow scripts without changing what they
+do. Rerun from the same detailed placement through routing and the hand-off
+views, it gave the same scan reorder report, routed timing, clock reports and
+timing models as d0a2e0f. The whole sign-off was not rerun on it.
+
 Verdict of the recorded run::
 
     PASS  lock         2 of 2 items passed, 0 s
