@@ -87,3 +87,8 @@ max = 8.0
 [[goal]]
 figure = "bench_quote_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: die 234.684 um x 146.880 um, 53% starting utilization at 1.62:1
+[[goal]]
+figure = "die_area_um2"
+max = 34471
