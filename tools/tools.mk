@@ -34,6 +34,7 @@ SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
 # equivalence: eqcheck against a reference that gatesyn writes from the RTL
 EQUIV = eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
 # $(call equiv_run,NETLIST,STAGES_DIR,WORK_DIR)
 equiv_run = EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
 	bash tools/eqcheck.sh $(1) $(2) $(3)
