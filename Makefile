@@ -28,7 +28,7 @@ SIGNOFF_CONFIG = signoff/seamount.toml
 EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),build/synth/seamount.v)
 EARLY_LAYOUT ?= $(FLOW_CI_DEF)
 
-.PHONY: synth eqcheck bench scan-check cells-check signoff ci clean FORCE
+.PHONY: synth equivalence bench scan-check cells-check signoff ci clean FORCE
 
 # Stamps hold a hash of a stage's inputs and settings and are rewritten only when it changes,
 # so a stage reruns on a change of content and not on a touched file.
@@ -61,10 +61,10 @@ build/synth/units.txt: build/synth/run/seamount.v tools/synth_units.py
 	@head -25 $@
 
 # equivalence of the last netlist of the CI flow with the RTL
-eqcheck: build/eq/pass
+equivalence: build/eq/pass
 
 build/eq/inputs.sha256: FORCE
-	@$(call content_stamp,$(EQ_NETLIST) rtl/files.f $(RTL_FILES) tools/eqcheck.sh tools/drop_outputs.py,$(EQUIV_VERSION) $(SYNTH_VERSION))
+	@$(call content_stamp,$(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v $(EQ_NETLIST)
 	rm -f $@
@@ -102,7 +102,7 @@ signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
 	signoff run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
-CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan
+CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
 
 ci:
 	@mkdir -p build/ci; : > build/ci/steps.txt; failed=0; passed=0; \
@@ -115,7 +115,7 @@ ci:
 	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-eqcheck ci-early ci-floorplan
+.PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
 
 # reference model self-checks, and the committed cases equal to what the generator writes
 ci-model:
@@ -137,7 +137,7 @@ ci-scan:
 	bash tools/scan_check.sh $(SCAN_ARGS)
 	bash tools/scan_check.sh self-test $(SCAN_ARGS)
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-early:
 	$(if $(EARLY_LAYOUT),signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) -j $(THREADS) --out build/ci/early,@echo "flow/flow.mk names no placed DEF"; exit 1)

@@ -33,7 +33,7 @@ sign-off command's own checks are not in this list.
      - A copy of ``quote_out`` whose output valid register has lost its
        reset
      - "RESET CHECK FAIL"; CI runs this self-test on every landing
-   * - Equivalence of the stitched netlist (``make eqcheck``)
+   * - Equivalence of the stitched netlist (``make equivalence``)
      - The netlist with one AND2 changed to OR2
      - Not proved: no answer after 17.7 minutes (exit 2), which the make rule
        counts as a failure
