@@ -19,6 +19,7 @@ export CLK_PERIOD_PS
 #   FLOW_BUILD_DIRS      its build folders, for clean
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 RTL_FILES := $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/files.f)
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -89,17 +90,36 @@ scan-check:
 cells-check: $(FLOW_DIR)/7_route.def
 	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
 
-# sign-off of everything that the flow has built, with the project's own checks beside it:
-# four-state reset, scan shift of the routed netlist, clock insertion and skew on the routed
-# wires, SLVT share and utilization. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of both revisions, each with the project's own checks beside it: four-state reset,
+# scan shift of the routed netlist, clock insertion and skew on the routed wires, SLVT share
+# and utilization, and for the ECO revision the touched instances and the sequential cells.
+# Both runs go one after the other, and the target fails if either failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# jobs of the whole run; its memory grows with them
+# jobs of each whole run; its memory grows with them
 SIGNOFF_JOBS ?= 4
-signoff: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
+SIGNOFF_ECO_CONFIG = signoff/seamount_eco.toml
+SIGNOFF_DIRS = -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST))
+.PHONY: signoff-base signoff-eco
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	test $$failed -eq 0
+
+signoff-base: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
 	bash tools/reset_check.sh
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_FINAL_NETLIST) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_routed
 	$(MAKE) --no-print-directory cells-check
-	signoff run $(SIGNOFF_CONFIG) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The rounds keep the base's chains, so the ECO netlist is shifted against the base's chain report.
+signoff-eco: eco handoff
+	bash tools/reset_check.sh
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_eco
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(ECO_FINAL_DEF) -D eco_gds=$(ECO_FINAL_GDS) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
@@ -146,7 +166,7 @@ ci-floorplan:
 	$(if $(FLOW_CHECK_TARGET),$(MAKE) --no-print-directory $(FLOW_CHECK_TARGET),@echo "flow/flow.mk names no floorplan check"; exit 1)
 
 clean:
-	rm -rf build/synth build/eq build/ci build/signoff $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/ci build/signoff $(FLOW_BUILD_DIRS) $(ECO_DIR)
 
 FORCE:
 

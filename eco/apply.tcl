@@ -1,0 +1,104 @@
+# One timing ECO round: the committed change list applied to a copy of the previous round's
+# routed database, then legalization, incremental routing, fill, extraction and timing
+
+source [file join [file dirname [info script]] .. flow corners.tcl]
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] .. flow rc.tcl]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The list was derived from one start layout; any other start is refused.
+set changes [open $::env(ECO_CHANGES)]
+set lines [split [read $changes] "\n"]
+close $changes
+set start_digest [lindex [exec sha256sum $::env(ECO_START_DEF)] 0]
+set listed_digest ""
+foreach line $lines {
+    if {[lindex $line 0] eq "start"} {
+        set listed_digest [lindex $line 1]
+    }
+}
+if {$listed_digest ne $start_digest} {
+    error "start layout $::env(ECO_START_DEF) has digest $start_digest, the change list was derived from '$listed_digest'"
+}
+
+# changes
+set swapped {}
+set resized {}
+foreach line $lines {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq "" || [lindex $line 0] eq "start"} {
+        continue
+    }
+    lassign $line kind name from to
+    if {$kind ni {swap size}} {
+        error "unknown change '$kind' in $::env(ECO_CHANGES)"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+        error "$name is [[$inst getMaster] getName], the list expects $from"
+    }
+    set master [$db findMaster $to]
+    if {$master eq "NULL"} {
+        error "no master $to"
+    }
+    set old_width [[$inst getMaster] getWidth]
+    if {![$inst swapMaster $master]} {
+        error "$name: $from cannot be swapped for $to"
+    }
+    # A Vt twin has the same outline and pins, so placement and wires stay as they are.
+    if {$kind eq "swap" && [$master getWidth] != $old_width} {
+        error "$name: $to is not a twin of $from"
+    }
+    lappend [expr {$kind eq "swap" ? "swapped" : "resized"}] $name
+}
+puts "changes: [llength $swapped] Vt swaps, [llength $resized] resized"
+
+# Resized cells are legalized with every other cell locked, and only their nets are rerouted.
+if {[llength $resized] > 0} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $resized [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    foreach name $resized {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DIR)/reports/route_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 1
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+} else {
+    puts "no cell changed its outline: placement, wires and fill are kept"
+}
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT)
+write_def [file rootname $::env(ECO_OUT)].def
+
+# extracted wires, written for the round's own timing sessions
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(ECO_OUT)].spef
+puts [format "round timing, clk %s ps: setup %.1f ps, tns %.0f ps, hold %.1f ps" $::env(CLK_PERIOD_PS) \
+          [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+report_checks -path_delay max -corner slow -group_path_count 5 -format end

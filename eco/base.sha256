@@ -1,0 +1,1 @@
+f205536a33251e22e04fa19741fbb73a466c997c71ce62a4ee4debb9d0040661
