@@ -195,24 +195,5 @@ $(FLOW_DIR)/seamount.gds: $(FLOW_DIR)/7_route.odb flow/gds_merge.py
 	    || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	cat $(FLOW_DIR)/logs/gds.log
 
-# Hand-off views for chip integration: GDS, abstract LEF, netlist, and a timing model, SPEF
-# and SDC at each corner
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_CORNERS = slow typical fast
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/seamount.gds $(HANDOFF_DIR)/seamount.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/seamount_$(corner).lib)
-
-$(HANDOFF_DIR)/seamount.gds: $(FLOW_DIR)/seamount.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/seamount.v: $(FLOW_DIR)/7_route.odb flow/handoff_layout.tcl flow/setup.tcl
-	mkdir -p $(@D)
-	$(call flow_stage,flow/handoff_layout.tcl,$<,$@)
-	test -s $(HANDOFF_DIR)/seamount.lef
-
-$(HANDOFF_DIR)/seamount_%.lib: $(FLOW_DIR)/7_route.odb flow/handoff.tcl flow/corner_session.tcl $(FLOW_COMMON)
-	mkdir -p $(@D)
-	$(call flow_stage,flow/handoff.tcl,$<,$@,FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
-	test -s $(HANDOFF_DIR)/seamount_$*.spef
+# hand-off views of both revisions and their read-back check
+include flow/handoff.mk
