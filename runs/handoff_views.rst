@@ -1,0 +1,222 @@
+Hand-off views of both revisions
+================================
+
+The block ships in two revisions on one outline: the 870 MHz base (clk at
+1149 ps) and the 900 MHz ECO revision (1111 ps), made by timing ECO rounds on
+the base's routed database. ``make handoff`` now writes the views of both, and
+reads them back as the chip level would before it calls them done.
+
+What is built
+-------------
+
+``make handoff-base`` writes into ``build/flow/handoff/`` from
+``build/flow/7_route.odb``, and ``make handoff-eco`` into ``build/eco/handoff/``
+from ``ECO_FINAL_ODB``, ``ECO_FINAL_GDS`` and ``ECO_PERIOD_PS``. The rules are
+one make macro in ``flow/handoff.mk``, called once for each revision. Until the
+ECO rounds exist the ECO variables default to the base's database and GDS at
+1111 ps, which is how both runs below were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``seamount.gds``
+     - Copy of the routed GDS
+   * - ``seamount.lef``
+     - Abstract with the pins and the blocked layers
+   * - ``seamount.v``
+     - Netlist without physical-only cells. Its first line says so and counts
+       them (base: 4,248 taps and 423,168 fill cells; the layout holds no
+       decaps)
+   * - ``seamount_slow.lib``, ``_typical``, ``_fast``
+     - Timing models of the functional mode at SS, TT and FF, each corner in a
+       session of its own
+   * - ``seamount_slow.spef``, ``_typical``, ``_fast``
+     - Extracted parasitics, written in the same session as each model
+   * - ``seamount_func.sdc``, ``seamount_shift.sdc``
+     - Each mode's SDC as read on the routed block (propagated clocks, port
+       budgets from the mean clock arrival on the SS extraction), without the
+       input driver, written by ``write_sdc``
+   * - ``check_views.txt``
+     - The read-back check's report, kept only when it passes
+
+The per-corner SDCs of the earlier hand-off are gone. The SDC differs between
+corners only in the register that the port budgets count from, so each mode's
+SDC is now written once, picked at SS.
+
+Models were timed on bare pins
+------------------------------
+
+The first read-back of the base failed on almost every arc. The old session
+extracted the parasitics and wrote the SPEF, but the extraction hands nothing to
+the timer until the SPEF is read back, so every model and the SDC's budget
+register had been timed without wires. ``flow/handoff.tcl`` now reads the SPEF
+back before it reads the SDC. The table compares the old and the new SS model
+with the same routed block, at the 5 ps tolerance below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS model
+     - Setup arcs off
+     - Worst setup difference
+     - Clock-to-output arcs off
+     - Worst clock-to-output difference
+   * - Before (no SPEF read)
+     - 218 of 224
+     - -120.4 ps (``host_resp_ready``)
+     - 1,084 of 1,084
+     - -240.8 ps (``quote_valid``)
+   * - After
+     - 0 of 224
+     - ±0.01 ps
+     - 3 of 1,084
+     - -6.8 ps (``scan_out[2]``)
+
+Any model or hand-off SDC taken from an earlier ``make handoff`` carries the
+old error and must be written again.
+
+Read-back check
+---------------
+
+Each revision is read back in fresh sessions of the router. The first reads
+the views as the chip level does: the technology and cell LEFs with the
+abstract, the three models, and the netlist linked on the SS cells, then both
+mode SDCs on that netlist. The second times the routed database with its own SS
+SPEF and the functional SDC as the models were written (no input driver). For
+every input it measures the setup requirement from the clock port (data delay
+from the port, less the capture clock's delay, plus the flop's setup time), and
+for every output the latest and earliest clock-to-output from the clock port.
+``flow/check_views.py`` then compares the pins of the LEF, each model and the
+netlist (names and directions) with the block's ports, and each SS arc with the
+block's own figure. It exits 1 on any miss, a missing file or a report line it
+cannot parse.
+
+Two things in the block's session are set to match what a model can hold. The
+bound of 1000 ps on the reset inputs is taken back, because a model has no path
+exceptions, so ``rst_n`` and ``host_rst_n`` are compared as clocked setup. The
+model's clock-to-output arcs leave out the block's ±5% delay derates, which the
+chip level applies to them with its own, while the setup arcs keep them. So
+setup is compared with the derates and clock-to-output without them. With the
+derates the block's clock-to-output is 1.050 to 1.067 times the model's late
+arc, so a chip level that times this block without the same derates would be
+about 5% optimistic at the outputs.
+
+The tolerance is 5 ps. Setup is read at the table's first point (zero clock and
+data slews, as in the SDC without a driver), so it should agree to the 0.01 ps
+that the model prints, and it does. Clock-to-output is read at the SDC's port
+load of 10 fF, which falls between load points that are up to 40 fF apart. We
+judge 5 ps small enough for the chip level to absorb: it is a seventh of the
+core clock's setup uncertainty (34.5 ps) and under 3% of the shortest
+clock-to-output compared (175 ps).
+
+Results
+-------
+
+Both revisions give the same report, since the ECO variables point at the base
+layout and the arcs do not depend on the period (the two SS models are equal
+byte for byte, and the SDCs differ in the period and budgets). Both fail on
+three arcs of ``scan_out[2]``:
+
+.. code-block:: text
+
+   lef              422 pins, 0 missing, 0 extra, 0 turned
+   liberty slow     422 pins, 0 missing, 0 extra, 0 turned
+   netlist          422 pins, 0 missing, 0 extra, 0 turned
+   sdc              func read with 2 clocks, shift read with 2 clocks
+   clock_to_output max: the block with its derates is 1.050 to 1.067 times the model's arc
+   arcs compared    1308, tolerance 5.00 ps
+   ports untimed    37: scan_en upd_data[64] upd_data[65] upd_data[66] upd_data[67] upd_data[68] ...
+     setup upd_data[23] clk rise max                  model    -57.13 block    -57.12   -0.01
+     clock_to_output scan_out[2] clk rise max         model    410.15 block    416.60   -6.45
+     clock_to_output quote_data[120] clk rise max     model    407.95 block    412.52   -4.57
+   MISS clock_to_output scan_out[2] clk fall min: model 383.59 ps, block 388.68 ps, difference -5.09 ps
+   MISS clock_to_output scan_out[2] clk rise max: model 410.15 ps, block 416.60 ps, difference -6.45 ps
+   MISS clock_to_output scan_out[2] clk rise min: model 384.73 ps, block 391.54 ps, difference -6.81 ps
+   FAIL 3 misses
+
+The ``scan_out[2]`` miss is not interpolation. Timed at the model's own load
+points the block stays above the table by the same amount (394.7 against
+387.7 ps at 2.3 fF, 404.7 against 398.4 ps at 5.8 fF, 516.5 against 510.4 ps at
+46.1 fF), so the model's late arc is about 6.5 ps short, which is optimistic
+for the chip's setup at that port. The path runs from
+``u_lane0.g_leg[1].tag_bank_q[2]`` through two large inverters (fanouts of 41
+and 22) to the output buffer. The model writer's reason is not known, and the
+miss stays open. ``quote_data[120]`` and ``[121]`` come next at 4 to 5 ps. The
+37 untimed inputs are ``scan_en``, held by case analysis, and the unused
+``upd_data[99:64]``.
+
+The routed netlist of the base still shifts every scan chain (``make
+scan-check`` on ``build/flow/handoff/seamount.v``, SCAN SHIFT PASS).
+
+Run times
+---------
+
+Each step was run alone at ``THREADS=4``, on the base and on the ECO
+variables, with the routed layout already built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base
+     - ECO
+   * - GDS copy
+     - 0.3 s
+     - 0.3 s
+   * - Abstract and netlist
+     - 1.6 s
+     - 2.2 s
+   * - SS, TT, FF models and SPEF
+     - 16.8, 17.7, 17.4 s
+     - 16.7, 17.0, 17.3 s
+   * - Functional and shift SDC
+     - 3.8, 3.4 s
+     - 4.4, 3.2 s
+   * - Read-back of the views
+     - 0.9 s
+     - 1.0 s
+   * - Block's port timing at SS
+     - 5.3 s
+     - 4.2 s
+   * - Comparison
+     - 0.8 s
+     - 0.8 s
+
+Seen failing
+------------
+
+On copies of the base views, each with one fault, the check exits 1 and names
+the fault (beside the three standing misses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Broken input
+     - Result
+   * - SS model without the pin group of ``upd_ready``
+     - "liberty slow: port upd_ready missing", and four "timed in the block,
+       no arc in the model" for its clock-to-output
+   * - SS model with the first setup value of ``upd_data[5]`` rising moved
+       from -53.54 to -43.54 ps
+     - "setup upd_data[5] clk rise max: model -43.54 ps, block -53.54 ps,
+       difference +10.00 ps"
+   * - The SS model that the old session wrote
+     - 1,302 misses
+   * - A block report with the line ``setup upd_data[5] clk rise n/a``
+     - "unparsed line"
+   * - A model path that does not exist
+     - "No such file or directory"
+
+Not checked
+-----------
+
+Hold arcs, the clock tree and pulse-width arcs, pin capacitances and limits are
+read but not compared, and the TT and FF models are checked for their pins
+only. No model is written for the shift mode. The SDCs are only read on the
+netlist, which stops on a missing object but not on a warning, and the GDS is
+copied without a comparison with the abstract. The ECO revision was run on the
+base layout only.
