@@ -6,6 +6,7 @@ ECO_FINAL_ODB ?= $(FLOW_DIR)/7_route.odb
 ECO_FINAL_GDS ?= $(FLOW_DIR)/seamount.gds
 ECO_PERIOD_PS ?= 1111
 ECO_HANDOFF_DIR ?= build/eco/handoff
+FLOW_BUILD_DIRS += $(ECO_HANDOFF_DIR)
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
