@@ -108,18 +108,29 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || failed=1; \
 	test $$failed -eq 0
 
-signoff-base: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt handoff
-	bash tools/reset_check.sh
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_FINAL_NETLIST) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_routed
-	$(MAKE) --no-print-directory cells-check
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# Each step runs even when one before it failed, so one run shows every miss.
+signoff-base: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt
+	@failed=0; \
+	bash tools/reset_check.sh || failed=1; \
+	$(MAKE) --no-print-directory handoff-base || failed=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_FINAL_NETLIST) \
+	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_routed || failed=1; \
+	$(MAKE) --no-print-directory cells-check || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	test $$failed -eq 0
 
 # The rounds keep the base's chains, so the ECO netlist is shifted against the base's chain report.
-signoff-eco: eco handoff
-	bash tools/reset_check.sh
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_eco
+# Each round's clock, SLVT and utilization checks are part of make eco.
+signoff-eco: $(FLOW_SIGNOFF_INPUTS)
+	@failed=0; \
+	$(MAKE) --no-print-directory eco || failed=1; \
+	bash tools/reset_check.sh || failed=1; \
+	$(MAKE) --no-print-directory handoff-eco || failed=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_eco || failed=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(ECO_FINAL_DEF) -D eco_gds=$(ECO_FINAL_GDS) \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	test $$failed -eq 0
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan

@@ -8,8 +8,9 @@ ECO_LAST = $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 ECO_FINAL_ODB = $(ECO_LAST)/eco.odb
 ECO_FINAL_DEF = $(ECO_LAST)/eco.def
 ECO_FINAL_GDS = $(ECO_LAST)/seamount.gds
-# the routed netlist without taps and fill, from the hand-off views
-ECO_FINAL_NETLIST = $(ECO_DIR)/handoff/seamount.v
+# hand-off views of the last round, and its routed netlist without taps and fill
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+ECO_FINAL_NETLIST = $(ECO_HANDOFF_DIR)/seamount.v
 # touched budget: 3% of the base's 60,085 instances
 ECO_MAX_TOUCHED = 1802
 # chooser settings for the next round, in the flow's timing (see runs/eco_start.rst)
@@ -110,3 +111,7 @@ eco-next: $(ECO_NEXT_START).odb
 	    $(addprefix --slow-lib ,$(CORNER_LIBS_slow)) $(addprefix --fast-lib ,$(CORNER_LIBS_fast)) \
 	    --setup-target $(ECO_SETUP_TARGET) --hold-floor $(ECO_HOLD_FLOOR) --round $(ECO_NEXT) \
 	    --start-digest $$(sha256sum $(ECO_NEXT_START).def | cut -d' ' -f1) --output eco/round$(ECO_NEXT).changes
+
+# hand-off views of the 900 MHz revision, beside the base's
+$(eval $(call handoff_views,eco,$(ECO_FINAL_ODB),$(ECO_FINAL_GDS),$(ECO_PERIOD_PS),$(ECO_HANDOFF_DIR)))
+handoff: handoff-eco

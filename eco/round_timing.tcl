@@ -1,8 +1,9 @@
 # Timing of an ECO round in one mode at one corner, on the round's extracted wires
 
 source [file join [file dirname [info script]] .. flow corner_session.tcl]
-read_sdc constraints/seamount_$::env(ECO_MODE).sdc
+# The wires come first, so that the port budgets count from the clock arrivals on them.
 read_spef $::env(ECO_SPEF)
+read_sdc constraints/seamount_$::env(ECO_MODE).sdc
 
 set report [open $::env(FLOW_OUT) w]
 set corner $::env(ECO_CORNER)

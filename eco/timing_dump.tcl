@@ -3,17 +3,18 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-set mode $::env(ECO_DUMP_MODE)
-read_sdc constraints/seamount_$mode.sdc
 source [file join [file dirname [info script]] .. flow rc.tcl]
 
-# One extraction serves both corners, as ASAP7 has one set of rules.
+# One extraction serves both corners, as ASAP7 has one set of rules. The wires come before the
+# constraints, so that the port budgets count from the clock arrivals on them.
 if {$::env(ECO_SPEF) ne ""} {
     read_spef -corner slow $::env(ECO_SPEF)
     read_spef -corner fast $::env(ECO_SPEF)
 } else {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+set mode $::env(ECO_DUMP_MODE)
+read_sdc constraints/seamount_$mode.sdc
 
 set dump [open $::env(ECO_OUT) w]
 puts $dump "mode $mode"

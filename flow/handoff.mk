@@ -1,12 +1,5 @@
-# Hand-off views of the base and ECO revisions and their read-back check, included by flow/flow.mk
-
-# The ECO make file sets these to the last round's files. The rules below take them when this
-# file is read, so they must be set before flow/flow.mk is included.
-ECO_FINAL_ODB ?= $(FLOW_DIR)/7_route.odb
-ECO_FINAL_GDS ?= $(FLOW_DIR)/seamount.gds
-ECO_PERIOD_PS ?= 1111
-ECO_HANDOFF_DIR ?= build/eco/handoff
-FLOW_BUILD_DIRS += $(ECO_HANDOFF_DIR)
+# Hand-off views of a revision and their read-back check, included by flow/flow.mk; the base's
+# views are made here, the ECO revision's in eco/eco.mk
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -73,13 +66,5 @@ $(5)/check_views.txt: $(5)/check_views_read.txt $(5)/check_views_block.txt flow/
 endef
 
 $(eval $(call handoff_views,base,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(FLOW_DIR)/handoff))
-$(eval $(call handoff_views,eco,$(ECO_FINAL_ODB),$(ECO_FINAL_GDS),$(ECO_PERIOD_PS),$(ECO_HANDOFF_DIR)))
-
-# Stops the ECO views when the ECO make file set its files after this one was read.
-HANDOFF_ECO_READ := $(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_PERIOD_PS)
-.PHONY: handoff handoff-eco-order
-handoff: handoff-base handoff-eco
-handoff-eco: handoff-eco-order
-handoff-eco-order:
-	@test '$(HANDOFF_ECO_READ)' = '$(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_PERIOD_PS)' \
-	    || { echo 'ECO_FINAL_ODB, ECO_FINAL_GDS or ECO_PERIOD_PS was set after flow/handoff.mk was read'; exit 1; }
+.PHONY: handoff
+handoff: handoff-base
