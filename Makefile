@@ -71,6 +71,30 @@ build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v $(EQ_NETLIST)
 	$(call equiv_run,$(EQ_NETLIST),build/synth/run/stages,build/eq)
 	touch $@
 
+# Proofs with one pricing lane, outside CI: the tasks of formal/one_lane.sby that must pass, and
+# those that must fail on an injected difference. An undecided task times out and fails too.
+PROOF_TASKS = job_close walk_bank walk_side ask_queue job_reciprocal reach
+PROOF_FAIL_TASKS = bid_queue raw_definition
+
+# $(call sby_tasks,TASKS,STATUS): each task must end with that status
+sby_tasks = mkdir -p build/formal; failed=0; \
+	for task in $(1); do \
+	    start=$$(date +%s); \
+	    (cd formal && sby -f -d ../build/formal/$$task one_lane.sby $$task) > build/formal/$$task.log 2>&1; \
+	    status=$$(cut -d' ' -f1 build/formal/$$task/status 2>/dev/null); \
+	    printf '%-16s %-8s %5d s\n' $$task "$${status:-ERROR}" $$(( $$(date +%s) - start )); \
+	    if [ "$$status" != $(2) ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0 || { echo "$$failed tasks did not end with $(2), see build/formal/"; exit 1; }
+
+.PHONY: proofs proofs-self-test
+
+proofs:
+	@$(call sby_tasks,$(PROOF_TASKS),PASS)
+
+proofs-self-test:
+	@$(call sby_tasks,$(PROOF_FAIL_TASKS),FAIL)
+
 # testbench
 bench:
 	bash tb/run.sh
