@@ -263,3 +263,55 @@ are named by their plusargs, ``FIGURE`` lines are printed by
        example gives one lot.
      - ``+test=cases`` (this example, one lot on each side), the model's
        self-test
+
+Findings on the implementation
+------------------------------
+
+A later reading of the repository at the signed-off base revision found the
+faults below. Each has a fix or a written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - The make target and CI step of the equivalence check were named
+       after the tool that runs it, outside ``tools/``.
+     - minor
+     - Renamed ``equivalence`` and ``ci-equivalence``. The tool's scripts
+       are named in ``tools/tools.mk`` only.
+     - ``make ci``
+   * - R-2
+     - No run record showed a timing path, so a reader could not see which
+       logic set the clock.
+     - minor
+     - The records of runs that decide timing carry the worst setup paths
+       at SS and hold paths at FF, start and end with slack.
+     - ``runs/eco_start.rst``, ``runs/eco_round1.rst``
+   * - R-3
+     - Two control mutants (``quote_out.sv`` line 118, the ask-side queue's
+       write pointer bit 1, and ``leg_fetch.sv`` line 344, the reciprocal's
+       load condition) survived on a judgement made by simulation. Also,
+       the one-lane netlist keeps 239 flops of the ask-side result queue
+       (4 entries of 58 bits and its pointers) that never hold data.
+     - minor
+     - Both mutants are proved equivalent with one lane by ``make proofs``.
+       The idle queue flops (69.7 um2) are an area-recovery candidate for a
+       later revision; the frozen RTL keeps them.
+     - ``make proofs``, ``make proofs-self-test``,
+       ``runs/mutants_one_lane.rst``
+   * - R-4
+     - The flow reads hold 3.5 ps better than sign-off at FF (+7.9 against
+       +4.4 ps), so an ECO repaired against the flow's figure could miss
+       hold in sign-off.
+     - serious
+     - The gap was traced to the flow's extraction (9% more capacitance,
+       which moves the clock arrivals at the trigger table), the order of
+       wires and constraints, and the router's joint-input timing. The ECO
+       rounds keep a hold floor that covers it.
+     - ``runs/eco_start.rst``

@@ -626,6 +626,15 @@ cells, swap Vt within the SLVT cap of 32% of cells, add or remove buffers and
 move cells, and together they may touch at most 3% of the instances (1,802
 of the 60,085 in the routed base revision). No flops are added, and insertion and skew still hold.
 
+Each round is a change list chosen by ``eco/choose.py`` from the worst setup
+paths at SS of the layout before it, and applied by ``eco/apply.tcl`` to a
+copy of that layout. The chooser swaps LVT cells on those paths to their SLVT
+twins, which have the same outline and pins, so such a round leaves
+placement and wires as they are. It keeps a setup target and a hold floor in
+the flow's own timing that allow for the gap between the flow's extraction
+and sign-off's (5 ps and 15 ps in round 1, derived in the starting point's
+run record).
+
 Floorplan
 ---------
 
@@ -936,3 +945,10 @@ specification accepts, and meets the latency of 24 cycles with the cycle
 table above. The routed block has 60,085 instances: 55,825 standard cells
 (about 2,600 of them hold buffers from repair), 4,248 tap cells and the 12 macros, with
 fill left out.
+
+With one lane the ask side's result queue in ``quote_out`` is never written,
+because every ask result meets its bid result already queued and leaves at
+once. The netlist still keeps its 239 flops (four entries of 58 bits, the
+other bits of each entry having been dropped by synthesis, and the seven
+pointer and count flops), about 70 um2. They are a candidate for area
+recovery in a later revision. The frozen RTL keeps them.

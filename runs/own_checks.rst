@@ -68,6 +68,31 @@ sign-off command's own checks are not in this list.
    * - Fixed outline (``flow/floorplan.py --core``)
      - An outline of 230.3 x 142.560 um, off the 0.108 um grid
      - Exit 1: "core 230.3x142.560 is off the 0.108 x 2.16 um grid"
+   * - ECO touched instances and sequential cells (``eco/touched.py``, in
+       ``make eco``)
+     - Round 1's DEF with one scan flop deleted, and round 1's DEF (6
+       touched instances) judged against a budget of 5
+     - Exit 1: "the count of sequential cells changed" (11,271 before,
+       11,270 after), and "6 touched instances, above the budget of 5"
+   * - ECO start layout (``eco/base.sha256`` in make, the ``start`` line in
+       ``eco/apply.tcl``)
+     - A wrong digest in ``eco/base.sha256``, and round 1's list applied to
+       round 1's own result
+     - make stops: "base layout ... differs from the one the ECO rounds start
+       from"; the stage stops: "start layout ... has digest 63a2a2c2..., the
+       change list was derived from 'f205536a...'"
+   * - Hand-off views read back (``flow/check_views.py``, in ``make
+       handoff``)
+     - Copies of the base's views: the SS model without ``upd_ready``, with
+       one setup value moved 10 ps, the model of the old session, a block
+       report with an unparsed line, and a missing model
+     - Exit 1 for each, naming the fault (`Hand-off views
+       <handoff_views.rst>`_)
+   * - One-lane proofs (``make proofs-self-test``)
+     - The ask-queue mutation applied to the bid queue, where it matters,
+       and the reciprocal register loaded from the raw table output
+     - Both tasks end FAIL, at steps 9 and 5 (`Two surviving control mutants
+       <mutants_one_lane.rst>`_)
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.

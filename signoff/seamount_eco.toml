@@ -41,3 +41,7 @@ max = 1.111
 figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 60085"
 max = 3.0
+
+# The workload gives the activity for power at the revision's own period.
+[power]
+workload = "test=workload +period_ns=1.111"
