@@ -6,14 +6,41 @@ grid and clock trees. These notes give what the chip level needs to place,
 connect, time and test it. The ports and their protocols are in
 *Seamount-IPE interface*, and the floorplan and clocking in the plan.
 
+Revisions
+---------
+
+Two revisions share one outline, pin placement, power grid, clock tree and
+set of scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` period
+     - Layout
+     - Views
+   * - Base, for first samples
+     - 1149 ps (870 MHz)
+     - the routed layout of the frozen scripts
+     - ``build/flow/handoff/``
+   * - ECO revision
+     - 1111 ps (900 MHz)
+     - the base layout after ECO round 1, which swapped six cells of the
+       pricing lane from LVT to SLVT
+     - ``build/eco/handoff/``
+
+The ECO round moved no cell and rerouted no net, so the two revisions have
+the same instances, wires, clock arrivals and port timing. Only the delay of
+six cells inside the lane differs.
+
 Views
 -----
 
-``make handoff`` writes the views of the routed database into
-``build/flow/handoff/``. Each corner's timing model and SPEF come from a
-session that loads that corner alone, because with several corners loaded the
-fast model takes the slow clock-to-output and hides hold misses at the chip
-level.
+``make handoff`` writes the views of both revisions, ``make handoff-base``
+and ``make handoff-eco`` one each. Each corner's timing model and SPEF come
+from a session that loads that corner alone, because with several corners
+loaded the fast model takes the slow clock-to-output and hides hold misses at
+the chip level.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +54,30 @@ level.
    * - ``seamount.lef``
      - Abstract with pins and obstructions on every layer the block uses
    * - ``seamount.v``
-     - Routed netlist without taps and fill
+     - Routed netlist without the physical-only cells (4,248 taps and the
+       fill; the block has no decap), as its first line says
    * - ``seamount_slow.lib``, ``_typical``, ``_fast``
-     - Timing models at SS, TT and FF, from the functional SDC
+     - Timing models of the functional mode at SS, TT and FF
    * - ``seamount_slow.spef``, ``_typical``, ``_fast``
-     - Extracted parasitics, written in the same session as each model
-   * - ``seamount_slow.sdc``, ``_typical``, ``_fast``
-     - The functional constraints as the flow read them
+     - Extracted parasitics, read back in the same session as each model
+   * - ``seamount_func.sdc``, ``seamount_shift.sdc``
+     - The constraints of each mode as read on the routed block, with the
+       tree built and clocks propagated
 
 The timing models leave out the input driver that the block's own SDC sets
 (``BUFx4_ASAP7_75t_L``), because the chip level times its real driver and
-would otherwise count one twice. Paths into and out of the SRAMs rest on the
-fakeram views, which exist at the typical corner only and carry derates of
-10%, so every figure through a macro is an estimate.
+would otherwise count one twice. They carry no derates, so the chip level
+applies its own 5% early and late derates to them. Paths into and out of the
+SRAMs rest on the fakeram views, which exist at the typical corner only and
+carry derates of 10%, so every figure through a macro is an estimate.
+
+Each revision's views are read back in fresh sessions as the chip level reads
+them: the abstract, the three models and the netlist link with the same 422
+pins, and both SDCs read on the netlist. The models' setup and
+clock-to-output arcs at SS are then compared with the routed block's own port
+timing within 5 ps. All agree but three clock-to-output arcs of
+``scan_out[2]``, where the model is 5.1 to 6.8 ps faster than the block, so
+the chip level should allow 7 ps more on that port.
 
 Outline and pins
 ----------------
@@ -85,35 +123,70 @@ Outline and pins
 Signals use M1 to M7. The supply pins are the vertical M7 straps of ``VDD``
 and ``VSS``, 0.544 um wide at a pitch of 10.8 um across the core (22 for each
 rail), and the chip grid should reach each of them from M8. Sign-off fed the grid from those straps and measured a static drop of
-about 0.6% on each rail, which is the block's share of the drop; the chip
-grid's drop above M7 adds to it.
+0.63% (4.4 mV) on the worst rail in each revision, which is the block's share
+of the specification's 3% budget; the chip grid's drop above M7 adds to it.
+The figure rests on the fakeram views and the specification's macro powers,
+so it is an estimate.
 
 Clocks and ports
 ----------------
 
-The core clock arrives at the flops and SRAM clock pins about 262 ps after
-the ``clk`` pin at SS (192 ps at TT, 152 ps at FF), with under 30 ps of skew,
-and ``host_clk`` about 72 ps after its pin at SS. The neighbours that share
-flop-to-flop paths with this block, the market-data decoder and the strategy
-unit, balance their own trees to the same insertion. The port budgets count
-from the mean arrival at the block's registers, so each neighbour gets the
-rest of the period.
+The core clock reaches the flops and SRAM clock pins at these times after the
+``clk`` pin, the same in both revisions (the flow's clock check on extracted
+wires, over 11,060 flop and SRAM clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` skew
+     - ``host_clk`` mean
+     - ``host_clk`` skew
+   * - SS
+     - 261.7 ps
+     - 28.8 ps
+     - 72.4 ps
+     - 2.9 ps
+   * - TT
+     - 191.7 ps
+     - 20.9 ps
+     - 53.7 ps
+     - 2.1 ps
+   * - FF
+     - 151.8 ps
+     - 19.8 ps
+     - 42.9 ps
+     - 1.7 ps
+
+The neighbours that share flop-to-flop paths with this block, the
+market-data decoder and the strategy unit, balance their own trees to the
+same insertion. The port budgets count from the mean arrival at the block's
+registers, so each neighbour gets the rest of the period.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Inside the block
-     - Left to the neighbour
+     - Left to the neighbour, base
+     - Left to the neighbour, ECO revision
    * - ``upd_*``, in and out
      - 45% of the ``clk`` period
-     - 55%
+     - 632 ps
+     - 611 ps
    * - ``quote_*``, in and out
      - 40% of the ``clk`` period
-     - 60%
+     - 689 ps
+     - 667 ps
    * - ``host_*``, in and out
      - 1,000 ps
      - 1,500 ps of the 2,500 ps ``host_clk`` period
+     - the same
+
+At SS the update inputs have a setup time of up to 316 ps before the edge at
+the ``clk`` pin, and the quote outputs change up to 676 ps after it, the same
+in both revisions. The timing models carry these arcs port by port.
 
 Every data port has a buffer next to its pin, so the block shows one cell's
 input to the driver and one cell's output to the load. Both clocks must run
@@ -150,5 +223,6 @@ returns the pattern inverted. The SRAMs are not on any chain.
      - as shifted in
 
 ``scan_en`` must be 0 in functional mode. The functional SDC holds it at 0 by
-case analysis, and the shift SDC at 1. ``make signoff`` shifts a random pattern through every chain of the
-routed netlist.
+case analysis, and the shift SDC at 1. The chains are the same in both
+revisions, and ``make signoff`` shifts a random pattern through every chain of
+each revision's routed netlist.

@@ -84,6 +84,30 @@ Runs
      - 25 edges by one track (global route), 0 after detailed route
      - 0 beyond stock rules
      - core 32,841 um2, 55.4% utilization
+   * - `Netlist freeze <netlist_freeze.rst>`_, two builds of d7d7fd2
+     - detailed routing, fill and GDS, from empty build folders
+     - +32.6 ps at 1149 ps, -5.3 ps at 1111 ps (flow)
+     - -13 ps at 1111 ps
+     - +7.9 ps at FF (flow)
+     - as the scan reorder
+     - 0 router violations
+     - routed DEF equal to the signed-off base's, digest f205536a...
+   * - `ECO starting point <eco_start.rst>`_
+     - sign-off timing of the base layout at 1111 ps
+     - +1.75 ps at 1111 ps (sign-off), -5.30 ps (flow)
+     - 0 ps (sign-off), -12.9 ps (flow)
+     - +4.40 ps at FF (sign-off)
+     - not run
+     - not run
+     - the base layout
+   * - `ECO round 1 <eco_round1.rst>`_
+     - ECO stage, then a whole sign-off run (power, IR and record failed)
+     - +15.6 ps at 1111 ps (sign-off), +6.1 ps (flow)
+     - 0 ps
+     - +4.40 ps at FF (sign-off)
+     - no net rerouted
+     - 0 beyond stock rules
+     - 6 Vt swaps, SLVT 12.7%, 55.4% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
@@ -91,4 +115,7 @@ chains of the one-lane netlist (1,578 or 1,579 flops on clk, 152 on host_clk)
 return their pattern.
 
 The own checks and the broken inputs that showed each of them failing are
-listed in `Own checks seen to fail <own_checks.rst>`_.
+listed in `Own checks seen to fail <own_checks.rst>`_. The hand-off views of
+both revisions and their read-back are recorded in `Hand-off views
+<handoff_views.rst>`_, and the one-lane proofs of the two surviving control
+mutants in `Two surviving control mutants <mutants_one_lane.rst>`_.
