@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Choose the Vt swaps of one timing ECO round from the worst setup paths at SS.
-
-Each endpoint below the setup target gets the LVT cells of its worst path swapped to
-their SLVT twins, largest expected gain first, until the expected gains cover its deficit.
-A cell is left alone when its hold slack at FF, less the speed-up expected there, would
-fall under the hold floor in either mode. The expected gains come from the libraries'
-delay tables, so each round is checked by timing the layout that it makes.
-"""
+"""Vt swaps of one timing ECO round, chosen from the worst setup paths at SS."""
 import argparse
 import gzip
 import re
@@ -113,6 +106,9 @@ def main():
         fast_gain = delay * (fast[master] / slow[master]) * (1.0 - fast[twin] / fast[master])
         return twin, slow_gain, fast_gain
 
+    # The gains are estimates from the delay tables, so each round is judged by timing the
+    # layout that it makes. A cell is refused when its hold slack at FF, less the speed-up
+    # expected there, would fall under the floor in either mode.
     chosen = {}
     refused = defaultdict(set)
     short = []
