@@ -213,9 +213,22 @@ class Table:
         return near + first_weight * (along(self.values[first + 1]) - near)
 
 
+def pin_capacitance(pin, edge, min_max):
+    """A pin's capacitance as a timer takes it: the range's end for min or max, else the edge's value."""
+    ranges = pin.complex.get(f"{edge}_capacitance_range")
+    if ranges and len(ranges[0]) == 2:
+        low, high = (float(value) for value in ranges[0])
+        return low if min_max == "min" else high
+    for attribute in (f"{edge}_capacitance", "capacitance"):
+        if attribute in pin.attributes:
+            return float(pin.attributes[attribute])
+    return 0.0
+
+
 def model_arcs(path):
     """{(kind, pin, clock, edge, min_max): Table} of the model's setup and clock-to-output arcs,
-    and the arcs of kinds that are not compared, as {timing_type: count}."""
+    the arcs of kinds that are not compared, as {timing_type: count}, and each pin's own
+    capacitance, as {(pin, edge, min_max): fF}."""
     library = parse_liberty(path)
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     cells = library.find("cell")
@@ -229,8 +242,12 @@ def model_arcs(path):
             pins.extend(group.find("pin"))
     arcs = {}
     others = {}
+    capacitances = {}
     for pin in pins:
         name = pin.args[0]
+        for edge in ("rise", "fall"):
+            for min_max in ("max", "min"):
+                capacitances[(name, edge, min_max)] = pin_capacitance(pin, edge, min_max)
         for timing in pin.find("timing"):
             clock = timing.attributes.get("related_pin", "").strip('"')
             timing_type = timing.attributes.get("timing_type")
@@ -249,7 +266,7 @@ def model_arcs(path):
                         arcs[key] = Table(table, templates, path)
             else:
                 others[timing_type] = others.get(timing_type, 0) + 1
-    return arcs, others
+    return arcs, others, capacitances
 
 
 def main():
@@ -266,7 +283,7 @@ def main():
     try:
         views = read_report(args.views, VIEWS_LINES)
         block = read_report(args.block, BLOCK_LINES)
-        arcs, others = model_arcs(args.liberty)
+        arcs, others, capacitances = model_arcs(args.liberty)
     except CheckError as error:
         print(f"FAIL {error}")
         return 1
@@ -345,7 +362,10 @@ def main():
         if kind == "setup":
             point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slews[port]}
         else:
-            point = {"input_net_transition": clock_slew, "total_output_net_capacitance": loads[port]}
+            # The load axis is the whole net as the chip level's timer sums it, so the model's own
+            # pin capacitance (the block's wire out to the port) adds to the SDC's load.
+            net = loads[port] + capacitances[(port, edge, min_max)]
+            point = {"input_net_transition": clock_slew, "total_output_net_capacitance": net}
         try:
             model = arcs[key].at(point)
         except CheckError as error:

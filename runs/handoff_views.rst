@@ -54,7 +54,9 @@ extracted the parasitics and wrote the SPEF, but the extraction hands nothing to
 the timer until the SPEF is read back, so every model and the SDC's budget
 register had been timed without wires. ``flow/handoff.tcl`` now reads the SPEF
 back before it reads the SDC. The table compares the old and the new SS model
-with the same routed block, at the 5 ps tolerance below.
+with the same routed block, at the 5 ps tolerance below, both read at the
+SDC's load alone (the ``scan_out[2]`` section below explains the last three
+misses).
 
 .. list-table::
    :header-rows: 1
@@ -100,25 +102,32 @@ exceptions, so ``rst_n`` and ``host_rst_n`` are compared as clocked setup. The
 model's clock-to-output arcs leave out the block's ±5% delay derates, which the
 chip level applies to them with its own, while the setup arcs keep them. So
 setup is compared with the derates and clock-to-output without them. With the
-derates the block's clock-to-output is 1.050 to 1.067 times the model's late
+derates the block's clock-to-output is 1.049 to 1.050 times the model's late
 arc, so a chip level that times this block without the same derates would be
 about 5% optimistic at the outputs.
 
+The model's clock-to-output tables are indexed by the whole capacitance of the
+net that the output drives, as the chip level's timer sums it. That sum holds
+the model's own pin capacitance, which is the block's wire from its output
+buffer to the port (2.31 fF at ``scan_out[2]``, a median of 0.42 fF over the
+271 outputs).
+So each arc is read at the SDC's port load of 10 fF plus the pin capacitance
+of the model, taken for the arc's edge and for min or max.
+
 The tolerance is 5 ps. Setup is read at the table's first point (zero clock and
 data slews, as in the SDC without a driver), so it should agree to the 0.01 ps
-that the model prints, and it does. Clock-to-output is read at the SDC's port
-load of 10 fF, which falls between load points that are up to 40 fF apart. We
-judge 5 ps small enough for the chip level to absorb: it is a seventh of the
-core clock's setup uncertainty (34.5 ps) and under 3% of the shortest
-clock-to-output compared (175 ps).
+that the model prints, and it does. Clock-to-output falls between load points
+that are up to 40 fF apart, and the interpolation over that span leaves up to
+0.8 ps. We judge 5 ps small enough for the chip level to absorb: it is a
+seventh of the core clock's setup uncertainty (34.5 ps) and under 3% of the
+shortest clock-to-output compared (175 ps).
 
 Results
 -------
 
-Both revisions give the same report, since the ECO variables point at the base
-layout and the arcs do not depend on the period (the two SS models are equal
-byte for byte, and the SDCs differ in the period and budgets). Both fail on
-three arcs of ``scan_out[2]``:
+The base passes with every arc within 0.80 ps. The models, SPEF, SDCs, LEF and
+netlist of this run are equal byte for byte to those of the earlier run, which
+failed only because the check read the tables at the wrong load.
 
 .. code-block:: text
 
@@ -126,27 +135,77 @@ three arcs of ``scan_out[2]``:
    liberty slow     422 pins, 0 missing, 0 extra, 0 turned
    netlist          422 pins, 0 missing, 0 extra, 0 turned
    sdc              func read with 2 clocks, shift read with 2 clocks
-   clock_to_output max: the block with its derates is 1.050 to 1.067 times the model's arc
+   clock_to_output max: the block with its derates is 1.049 to 1.050 times the model's arc
    arcs compared    1308, tolerance 5.00 ps
    ports untimed    37: scan_en upd_data[64] upd_data[65] upd_data[66] upd_data[67] upd_data[68] ...
      setup upd_data[23] clk rise max                  model    -57.13 block    -57.12   -0.01
-     clock_to_output scan_out[2] clk rise max         model    410.15 block    416.60   -6.45
-     clock_to_output quote_data[120] clk rise max     model    407.95 block    412.52   -4.57
-   MISS clock_to_output scan_out[2] clk fall min: model 383.59 ps, block 388.68 ps, difference -5.09 ps
-   MISS clock_to_output scan_out[2] clk rise max: model 410.15 ps, block 416.60 ps, difference -6.45 ps
-   MISS clock_to_output scan_out[2] clk rise min: model 384.73 ps, block 391.54 ps, difference -6.81 ps
-   FAIL 3 misses
+     clock_to_output quote_valid clk rise max         model    676.90 block    676.10   +0.80
+     clock_to_output scan_out[2] clk rise min         model    391.16 block    391.54   -0.38
+   PASS 0 misses
 
-The ``scan_out[2]`` miss is not interpolation. Timed at the model's own load
-points the block stays above the table by the same amount (394.7 against
-387.7 ps at 2.3 fF, 404.7 against 398.4 ps at 5.8 fF, 516.5 against 510.4 ps at
-46.1 fF), so the model's late arc is about 6.5 ps short, which is optimistic
-for the chip's setup at that port. The path runs from
-``u_lane0.g_leg[1].tag_bank_q[2]`` through two large inverters (fanouts of 41
-and 22) to the output buffer. The model writer's reason is not known, and the
-miss stays open. ``quote_data[120]`` and ``[121]`` come next at 4 to 5 ps. The
-37 untimed inputs are ``scan_en``, held by case analysis, and the unused
+The 37 untimed inputs are ``scan_en``, held by case analysis, and the unused
 ``upd_data[99:64]``.
+
+The ``scan_out[2]`` miss
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first read-back failed on three arcs of ``scan_out[2]``, with the model
+5.1 to 6.8 ps under the block, and ``quote_data[120]`` and ``[121]`` were next
+at 4 to 5 ps. The model was right and the check was not. Its tables start at
+a load of 2.3141 fF, the pin's own capacitance, which is the point with no
+load outside the block. The check read them at the SDC's 10 fF, where the
+block is timed with 12.31 fF on the net (10 fF at the port and 2.31 fF of
+wire). The difference at each port follows its pin capacitance, and at the
+slope of ``scan_out[2]`` between 5.76 and 46.08 fF (2.78 ps/fF) the 2.31 fF
+give 6.43 of the 6.45 ps.
+
+Three sessions showed it. First, the block timed with the port load set so
+that the net holds each of the table's load points gives the table within
+0.35 ps (``scan_out[2]``, clk rise max, zero clock slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net capacitance
+     - Load at the port
+     - Block
+     - Model
+   * - 2.31 fF
+     - 0
+     - 387.37 ps
+     - 387.72 ps
+   * - 5.76 fF
+     - 3.45 fF
+     - 398.03 ps
+     - 398.37 ps
+   * - 46.08 fF
+     - 43.77 fF
+     - 510.06 ps
+     - 510.40 ps
+
+The earlier record had set the port load to the table's load points, which
+put 2.31 fF more on the net than the table assumed, and so it found the same
+offset at every point. Second, a chip-level session of a small top that
+instantiates the SS model, with 10 fF on the port, reports 12.314 fF on the
+net and 416.58 ps at ``scan_out[2]``, against 416.60 ps in the block, in the
+router's timer and in OpenSTA alike. Third, the model written from a session
+that reads the SPEF without extracting first, and again with the derates
+removed, is the same as the hand-off model, so neither the extraction in the
+session nor the derates play a part. None of the model writer's settings were
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-to-output arcs read at
+     - Arcs off at 5 ps
+     - Worst difference
+   * - SDC load (10 fF)
+     - 3 of 1,084
+     - -6.81 ps (``scan_out[2]`` rise min)
+   * - SDC load and the model's pin capacitance
+     - 0 of 1,084
+     - +0.80 ps (``quote_valid`` rise max)
 
 The routed netlist of the base still shifts every scan chain (``make
 scan-check`` on ``build/flow/handoff/seamount.v``, SCAN SHIFT PASS).
@@ -189,7 +248,9 @@ Seen failing
 ------------
 
 On copies of the base views, each with one fault, the check exits 1 and names
-the fault (beside the three standing misses):
+the fault. The first five were run on the first read-back, beside its three
+misses at ``scan_out[2]``, and the last on the check that reads the pin
+capacitance:
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +271,19 @@ the fault (beside the three standing misses):
      - "unparsed line"
    * - A model path that does not exist
      - "No such file or directory"
+   * - SS model with the capacitance of ``scan_out[2]`` set to 0
+     - The three misses of the first read-back, for example "clock_to_output
+       scan_out[2] clk rise max: model 410.15 ps, block 416.60 ps, difference
+       -6.45 ps"
 
 Not checked
 -----------
 
 Hold arcs, the clock tree and pulse-width arcs, pin capacitances and limits are
-read but not compared, and the TT and FF models are checked for their pins
-only. No model is written for the shift mode. The SDCs are only read on the
-netlist, which stops on a missing object but not on a warning, and the GDS is
-copied without a comparison with the abstract. The ECO revision was run on the
-base layout only.
+read but not compared (an output's capacitance only sets the load at which its
+arcs are read), and the TT and FF models are checked for their pins only. No
+model is written for the shift mode. The SDCs are only read on the netlist,
+which stops on a missing object but not on a warning, and the GDS is copied
+without a comparison with the abstract. The ECO revision was run on the base
+layout only, and only before the check read the pin capacitance, when it had
+the base's three misses. ``make handoff-eco`` was not run again.
