@@ -75,9 +75,10 @@ Each revision's views are read back in fresh sessions as the chip level reads
 them: the abstract, the three models and the netlist link with the same 422
 pins, and both SDCs read on the netlist. The models' setup and
 clock-to-output arcs at SS are then compared with the routed block's own port
-timing within 5 ps. All agree but three clock-to-output arcs of
-``scan_out[2]``, where the model is 5.1 to 6.8 ps faster than the block, so
-the chip level should allow 7 ps more on that port.
+timing within 5 ps. The model's load axis is the whole net, its own output pin
+capacitance (the block's wire to the port) included, so the comparison reads
+each table at the port load plus that capacitance, as the chip level's timer
+does. Every arc agrees within 0.8 ps.
 
 Outline and pins
 ----------------
