@@ -12,9 +12,10 @@ What is built
 ``make handoff-base`` writes into ``build/flow/handoff/`` from
 ``build/flow/7_route.odb``, and ``make handoff-eco`` into ``build/eco/handoff/``
 from ``ECO_FINAL_ODB``, ``ECO_FINAL_GDS`` and ``ECO_PERIOD_PS``. The rules are
-one make macro in ``flow/handoff.mk``, called once for each revision. Until the
-ECO rounds exist the ECO variables default to the base's database and GDS at
-1111 ps, which is how both runs below were made.
+one make macro in ``flow/handoff.mk``, called for the base there and for the
+ECO revision in ``eco/eco.mk``, which points it at the last ECO round. Before
+the rounds existed the ECO variables pointed at the base's database and GDS at
+1111 ps, which is how both runs below were first made.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +285,11 @@ read but not compared (an output's capacitance only sets the load at which its
 arcs are read), and the TT and FF models are checked for their pins only. No
 model is written for the shift mode. The SDCs are only read on the netlist,
 which stops on a missing object but not on a warning, and the GDS is copied
-without a comparison with the abstract. The ECO revision was run on the base
-layout only, and only before the check read the pin capacitance, when it had
-the base's three misses. ``make handoff-eco`` was not run again.
+without a comparison with the abstract.
+
+Once ECO round 1 existed, ``make handoff-eco`` wrote the ECO revision's views
+from round 1's database and read them back with the corrected check: 422 pins
+in every view, 1,308 arcs compared, ``PASS 0 misses``, the worst arc 0.80 ps
+from the block (``quote_valid``, clock-to-output, rising). The
+round swapped six cells inside the lane and moved nothing, so its port arcs
+equal the base's.
