@@ -108,6 +108,14 @@ Runs
      - no net rerouted
      - 0 beyond stock rules
      - 6 Vt swaps, SLVT 12.7%, 55.4% utilization
+   * - `Both revisions from a clean checkout <signoff_both.rst>`_, e8b47ed
+     - one ``make signoff`` with ``--record`` from an empty build, SIGNOFF PASS on both configurations
+     - +39.3 ps at 1149 ps (base), +15.6 ps at 1111 ps (ECO revision), sign-off
+     - 0 ps
+     - +4.4 ps at FF in both (sign-off)
+     - as the scan reorder
+     - 0 beyond stock rules in both
+     - core 32,841 um2, 55.4% utilization in both; 6 instances touched
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
