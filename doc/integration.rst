@@ -10,7 +10,8 @@ Revisions
 ---------
 
 Two revisions share one outline, pin placement, power grid, clock tree and
-set of scan chains.
+set of scan chains. Release 1.0 (commit 80b6dda) delivers both, and ``make
+signoff`` on that commit rebuilds both from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,12 @@ registers, so each neighbour gets the rest of the period.
 At SS the update inputs have a setup time of up to 316 ps before the edge at
 the ``clk`` pin, and the quote outputs change up to 676 ps after it, the same
 in both revisions. The timing models carry these arcs port by port.
+
+Hold inside the block is met at FF by only 4.4 ps in both revisions. A
+chip-level run that times the block flat, from its netlist and SPEF under the
+chip's own clock arrivals and derates, can read internal hold a few
+picoseconds apart from the block's own sign-off, so such a run should check
+hold on the block's register-to-register paths as well as at its ports.
 
 Every data port has a buffer next to its pin, so the block shows one cell's
 input to the driver and one cell's output to the load. Both clocks must run

@@ -116,6 +116,14 @@ Runs
      - as the scan reorder
      - 0 beyond stock rules in both
      - core 32,841 um2, 55.4% utilization in both; 6 instances touched
+   * - `Release 1.0 <release_1_0.rst>`_, 80b6dda
+     - one ``make signoff`` from an empty build, then ``--release`` on both configurations, SIGNOFF PASS in all four runs
+     - +39.3 ps at 1149 ps (base), +15.6 ps at 1111 ps (ECO revision), sign-off
+     - 0 ps
+     - +4.4 ps at FF in both (sign-off)
+     - as the scan reorder
+     - 0 beyond stock rules in both
+     - core 32,841 um2, 55.4% utilization in both; 6 instances touched
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
