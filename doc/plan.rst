@@ -488,11 +488,118 @@ The two clocks are asynchronous. There are two modes, ``func`` and
 clocks at 100 MHz from their ports. The setup uncertainty is 3% of the
 period, which is 34.5 ps at 1149 ps. We keep 34.5 ps at 1111 ps (3.1%) so
 that the ECO revision reads the same constraints with only the period changed.
-Timing uses 5% OCV derates early and late on cells and nets and 10% on the
-SRAM instances, whose views are typical only. Setup is checked at SS (0.63 V,
-100 C) and hold at SS and FF. Every SDC is in ps and fF, and every tool reads
-a standard-cell library before the SRAM views (which are in ns and pF) so that
-the units hold.
+Timing uses 5% OCV derates early and late on cells and nets. The SRAM views
+are typical only, so their delays and setup times are scaled to each corner
+as the next section derives. Setup is checked at SS (0.63 V, 100 C) and hold
+at SS and FF. Every SDC is in ps and fF, and every tool reads a standard-cell
+library before the SRAM views (which are in ns and pF) so that the units hold.
+
+SRAM timing by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram views give one typical figure for each arc: 218 ps from clock to
+read data and 50 ps of setup and hold for the 256x64 bank. Release 1.0
+derated them by 10% at every corner, which is far kinder than the kit's own
+cells move between corners. We scale them by the kit's LVT cells instead,
+read at the operating point that the SRAM pins see in the routed block (the
+typical corner on extracted wires: 20.4 ps of slew at the SRAM clock pins,
+9.6 fF on the read data outputs and 50.3 ps of slew at the inputs). The scan
+flop that the design uses most, ``SDFHx1``, stands in for the SRAM's clocked
+arcs and ``BUFx4`` for its output stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11
+
+   * - Kit figure (LVT)
+     - TT
+     - SS
+     - FF
+     - SS/TT
+     - FF/TT
+   * - ``SDFHx1`` clock to QN
+     - 76.2 ps
+     - 109.9 ps
+     - 56.1 ps
+     - 1.442
+     - 0.736
+   * - ``SDFHx1`` D setup
+     - 20.5 ps
+     - 31.4 ps
+     - 14.8 ps
+     - 1.534
+     - 0.725
+   * - ``BUFx4`` A to Y
+     - 39.8 ps
+     - 52.6 ps
+     - 31.3 ps
+     - 1.321
+     - 0.787
+
+The delay factor takes the larger of the clock-to-output and buffer ratios
+at SS (1.442) and the smaller at FF (0.736), each the side that is
+pessimistic where that corner is judged. The setup factor takes the larger of
+the setup and delay ratios (1.534 at SS). The 5% OCV goes on top, because an
+instance derate replaces the global one for these cells. The flop's hold
+times fall from TT to FF and some change sign, so no hold ratio is taken. The
+typical 50 ps hold time stands at FF with no relief, and the hold margin at
+the SRAM inputs comes from the hold floor below.
+
+Sign-off holds a typical-only view to at least 10% either way at every
+corner, so each corner's factor goes on the side that its checks use and the
+other side keeps the 10%. A session that loads several corners takes the
+slow factors late and the fast ones early, which is safe at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Session
+     - Late delay
+     - Early delay
+     - Setup check
+     - Hold check
+   * - SS
+     - 1.514
+     - 0.90
+     - 1.610
+     - 1.0
+   * - FF
+     - 1.10
+     - 0.699
+     - 1.10
+     - 1.0
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.10
+     - 1.0
+   * - several corners
+     - 1.514
+     - 0.699
+     - 1.610
+     - 1.0
+
+At SS a bank's clock to read data is 330 ps (240 ps in release 1.0) and its
+setup 80.5 ps (55 ps). At FF the read data leaves after 152 ps (196 ps). The
+TT figures and the TT timing model are unchanged from release 1.0, since
+the typical view needs only its 10%. The file ``constraints/seamount_sram.sdc``
+holds the model and picks the factors from ``SIGNOFF_ROLE``, which sign-off
+sets for each corner and the ECO and view sessions set the same way. It is
+read after the mode's constraints by sign-off, the ECO rounds' timing and the
+hand-off views, and not by synthesis or the layout stages, so that ``make``
+still rebuilds the frozen base layout exactly. ``flow/sram_factors.py``
+recomputes the first table from the kit's Liberty.
+
+Hold floor
+~~~~~~~~~~
+
+Every hold endpoint at FF reaches at least +10 ps in sign-off's timing in
+both modes, the 8 ps uncertainty included. That is about three times the
+3.5 ps by which the flow's extraction and sign-off's differ on one layout,
+and it leaves room for the few picoseconds by which flat chip-level timing
+can read the block differently. Sign-off holds it as a goal of both
+configurations.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -558,10 +665,10 @@ port at the north-east corner.
 At 1111 ps the worst pair of flops loses 34.5 ps to uncertainty, up to 80 ps
 to skew and up to 35 ps to the 5% derate on a 350 ps insertion (less the
 common path), which leaves about 960 ps for clock-to-output, logic and setup.
-A path that starts at an SRAM has about 240 ps of clock-to-output (218 ps
-plus the 10% derate, an estimate from typical-only views) and about 50 ps of
-SRAM setup at its end, which is why every bank output is registered in its
-channel before it crosses to the lane.
+A path that starts at an SRAM has about 330 ps of clock-to-output at SS
+(218 ps scaled by 1.514, an estimate from typical-only views) and a path into
+one about 80 ps of SRAM setup, which is why every bank output is registered
+in its channel before it crosses to the lane.
 
 Crossings
 ~~~~~~~~~
