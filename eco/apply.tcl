@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc [file join [file dirname [info script]] .. constraints seamount_sram.sdc]
 source [file join [file dirname [info script]] .. flow rc.tcl]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -28,14 +29,41 @@ if {$listed_digest ne $start_digest} {
 # changes
 set swapped {}
 set resized {}
+set added {}
+set round_name [file tail $::env(ECO_DIR)]
 foreach line $lines {
     set line [string trim [lindex [split $line "#"] 0]]
     if {$line eq "" || [lindex $line 0] eq "start"} {
         continue
     }
     lassign $line kind name from to
-    if {$kind ni {swap size}} {
+    if {$kind ni {swap size buffer}} {
         error "unknown change '$kind' in $::env(ECO_CHANGES)"
+    }
+
+    # A hold buffer drives the listed load pin alone and is put beside it, so it delays no
+    # other endpoint and changes no scan order.
+    if {$kind eq "buffer"} {
+        set pin [get_pins $name]
+        if {[llength $pin] != 1} {
+            error "no single pin $name"
+        }
+        set load [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[string match "*clk*" [string tolower [get_property $pin lib_pin_name]]]} {
+            error "$name is a clock pin"
+        }
+        set iterm [$load findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "$name has no shape to place a buffer by"
+        }
+        set microns [$block getDbUnitsPerMicron]
+        set x [expr {double($x) / $microns}]
+        set y [expr {double($y) / $microns}]
+        set buffer [insert_buffer -load_pins $pin -buffer_cell $from -location [list $x $y] \
+                        -buffer_name ${round_name}_hold_ -net_name ${round_name}_hold_net_]
+        lappend added [get_full_name $buffer]
+        continue
     }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -58,9 +86,11 @@ foreach line $lines {
     }
     lappend [expr {$kind eq "swap" ? "swapped" : "resized"}] $name
 }
-puts "changes: [llength $swapped] Vt swaps, [llength $resized] resized"
+puts "changes: [llength $swapped] Vt swaps, [llength $resized] resized, [llength $added] buffers added"
 
-# Resized cells are legalized with every other cell locked, and only their nets are rerouted.
+# Resized and added cells are legalized with every other cell locked, and only their nets
+# are rerouted.
+set resized [concat $resized $added]
 if {[llength $resized] > 0} {
     remove_fillers
     set locked {}

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow corner_session.tcl]
 # The wires come first, so that the port budgets count from the clock arrivals on them.
 read_spef $::env(ECO_SPEF)
 read_sdc constraints/seamount_$::env(ECO_MODE).sdc
+read_sdc constraints/seamount_sram.sdc
 
 set report [open $::env(FLOW_OUT) w]
 set corner $::env(ECO_CORNER)

@@ -15,6 +15,8 @@ if {$::env(ECO_SPEF) ne ""} {
 }
 set mode $::env(ECO_DUMP_MODE)
 read_sdc constraints/seamount_$mode.sdc
+# no single corner here, so the SRAM model takes the slow factors late and the fast ones early
+read_sdc constraints/seamount_sram.sdc
 
 set dump [open $::env(ECO_OUT) w]
 puts $dump "mode $mode"

@@ -54,6 +54,7 @@ source [file join [file dirname [info script]] corner_session.tcl]
 read_spef $views/seamount_slow.spef
 set ::timing_model_view 1
 read_sdc $::env(FLOW_SDC)
+read_sdc [file join [file dirname [info script]] .. constraints seamount_sram.sdc]
 
 # A timing model carries no path exceptions, so the bound on the reset inputs is taken back
 # and they are timed against their clock like any other input.

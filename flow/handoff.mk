@@ -1,5 +1,5 @@
-# Hand-off views of a revision and their read-back check, included by flow/flow.mk; the base's
-# views are made here, the ECO revision's in eco/eco.mk
+# Hand-off views of a revision and their read-back check, included by flow/flow.mk; eco/eco.mk
+# makes both revisions' views from their final layouts
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -35,14 +35,16 @@ $(5)/seamount.v: $(2) $(5)/views.settings flow/handoff_layout.tcl flow/setup.tcl
 $(5)/seamount.lef: $(5)/seamount.v
 	test -s $$@
 
-$(5)/seamount_%.lib: $(2) $(5)/views.settings flow/handoff.tcl flow/corner_session.tcl $$(FLOW_COMMON)
-	$$(call handoff_stage,flow/handoff.tcl,$(2),$$@,FLOW_VIEW_CORNER=$$* FLOW_CORNER_LIBS="$$(CORNER_LIBS_$$*)" CLK_PERIOD_PS=$(4))
+$(5)/seamount_%.lib: $(2) $(5)/views.settings flow/handoff.tcl flow/corner_session.tcl $$(FLOW_COMMON) constraints/seamount_sram.sdc
+	$$(call handoff_stage,flow/handoff.tcl,$(2),$$@,FLOW_VIEW_CORNER=$$* FLOW_CORNER_LIBS="$$(CORNER_LIBS_$$*)" CLK_PERIOD_PS=$(4) \
+	    SIGNOFF_ROLE=$$* SIGNOFF_CORNER=$$(SIGNOFF_CORNER_$$*))
 	test -s $(5)/seamount_$$*.spef
 
 # The port budgets of each mode count from a register picked at the slow corner on the
-# extracted wires, so the SDC session reads the slow SPEF.
+# extracted wires, so the SDC session reads the slow SPEF. The SRAM model goes into it with
+# the slow factors late and the fast ones early, which holds at every corner of the chip level.
 $(5)/seamount_%.sdc: $(2) $(5)/seamount_slow.lib $(5)/views.settings flow/handoff.tcl flow/corner_session.tcl \
-		constraints/seamount_%.sdc constraints/seamount_common.sdc
+		constraints/seamount_%.sdc constraints/seamount_common.sdc constraints/seamount_sram.sdc
 	$$(call handoff_stage,flow/handoff.tcl,$(2),$$@,FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=$$* \
 	    FLOW_SDC=constraints/seamount_$$*.sdc FLOW_CORNER_LIBS="$$(CORNER_LIBS_slow)" CLK_PERIOD_PS=$(4))
 
@@ -52,10 +54,11 @@ $(5)/check_views_read.txt: $(5)/seamount.v $(foreach corner,$(HANDOFF_CORNERS),$
 	rm -f $$@
 	$$(call handoff_stage,flow/check_views.tcl,,$$@,FLOW_CHECK_SESSION=views FLOW_CHECK_VIEWS=$(5))
 
-$(5)/check_views_block.txt: $(2) $(5)/seamount_slow.lib $(5)/views.settings flow/check_views.tcl flow/corner_session.tcl $$(FLOW_COMMON)
+$(5)/check_views_block.txt: $(2) $(5)/seamount_slow.lib $(5)/views.settings flow/check_views.tcl flow/corner_session.tcl \
+		$$(FLOW_COMMON) constraints/seamount_sram.sdc
 	rm -f $$@
 	$$(call handoff_stage,flow/check_views.tcl,$(2),$$@,FLOW_CHECK_SESSION=block FLOW_CHECK_VIEWS=$(5) \
-	    FLOW_CORNER_LIBS="$$(CORNER_LIBS_slow)" CLK_PERIOD_PS=$(4))
+	    FLOW_CORNER_LIBS="$$(CORNER_LIBS_slow)" CLK_PERIOD_PS=$(4) SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS)
 
 $(5)/check_views.txt: $(5)/check_views_read.txt $(5)/check_views_block.txt flow/check_views.py
 	python3 flow/check_views.py --views $(5)/check_views_read.txt --block $(5)/check_views_block.txt \
@@ -65,6 +68,3 @@ $(5)/check_views.txt: $(5)/check_views_read.txt $(5)/check_views_block.txt flow/
 	cat $$@
 endef
 
-$(eval $(call handoff_views,base,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(FLOW_DIR)/handoff))
-.PHONY: handoff
-handoff: handoff-base

@@ -22,6 +22,7 @@ if {[info exists ::env(FLOW_VIEW_MODE)]} {
 # The views leave out the port driver, which the chip level gives from its own netlist.
 set ::timing_model_view 1
 read_sdc $::env(FLOW_SDC)
+read_sdc [file join [file dirname [info script]] .. constraints seamount_sram.sdc]
 
 if {[info exists ::env(FLOW_VIEW_MODE)]} {
     write_sdc -no_timestamp $::env(FLOW_OUT)

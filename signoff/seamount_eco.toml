@@ -1,5 +1,5 @@
 # Sign-off of seamount, flat in ASAP7: the 900 MHz revision, made by timing ECO rounds on the
-# routed base layout (eco/), held to the same limits as the base
+# routed base layout (eco/), the shared rounds first, held to the same limits as the base
 include = ["signoff/seamount.limits.toml", "signoff/seamount_design.toml"]
 name = "seamount-eco"
 
@@ -18,12 +18,12 @@ gds = "$eco_gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/seamount_func.sdc"]
+sdc = ["constraints/seamount_func.sdc", "constraints/seamount_sram.sdc"]
 vars = { CLK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/seamount_shift.sdc"]
+sdc = ["constraints/seamount_shift.sdc", "constraints/seamount_sram.sdc"]
 
 # what the rounds may not change
 [frozen]
@@ -41,6 +41,11 @@ max = 1.111
 figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 60085"
 max = 3.0
+
+# hold floor at FF in both modes, the 8 ps uncertainty included
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 # The workload gives the activity for power at the revision's own period.
 [power]
