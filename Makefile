@@ -15,14 +15,14 @@ export CLK_PERIOD_PS
 #   FLOW_CI_DEF          its placed DEF, for the early sign-off run
 #   FLOW_CHECK_TARGET    the floorplan and scan check of the placed design
 #   FLOW_SIGNOFF_INPUTS  the files that a full sign-off run reads
-#   FLOW_FINAL_NETLIST   the routed netlist, for the scan shift check
 #   FLOW_BUILD_DIRS      its build folders, for clean
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
 
 RTL_FILES := $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/files.f)
-SDC_FILES := $(wildcard constraints/*.sdc)
+# the SRAM corner model is read by sign-off, the ECO rounds and the views, not by synthesis
+SDC_FILES := constraints/seamount_common.sdc constraints/seamount_func.sdc constraints/seamount_shift.sdc
 SIGNOFF_CONFIG = signoff/seamount.toml
 
 # The netlist that equivalence proves: the last one of the CI flow, else the synthesized one.
@@ -110,56 +110,73 @@ SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_OUT)
 scan-check:
 	bash tools/scan_check.sh $(SCAN_ARGS)
 
-# SLVT share and utilization of the routed layout
-cells-check: $(FLOW_DIR)/7_route.def
+# SLVT share and utilization of the base revision's routed layout
+cells-check: $(BASE_FINAL_DEF)
 	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
 
-# Sign-off of both revisions, each with the project's own checks beside it: four-state reset,
-# scan shift of the routed netlist, clock insertion and skew on the routed wires, SLVT share
-# and utilization, and for the ECO revision the touched instances and the sequential cells.
-# Both runs go one after the other, and the target fails if either failed.
+# four-state reset simulation of the RTL
+reset-check:
+	bash tools/reset_check.sh
+
+# Sign-off of both revisions, each with the project's own checks beside it: scan shift of the
+# routed netlist, clock insertion and skew on the routed wires, SLVT share and utilization, the
+# touched instances and the sequential cells, and once for both the four-state reset check.
+# Every step runs even when one before it failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The lines that call make do nothing else, so make -n lists the steps and runs none of them.
 SIGNOFF_FLAGS ?=
 # jobs of each whole run; its memory grows with them
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ECO_CONFIG = signoff/seamount_eco.toml
 SIGNOFF_DIRS = -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST))
-.PHONY: signoff-base signoff-eco
+# The reset check is of the RTL, the same for both revisions: make signoff runs it once.
+SIGNOFF_RESET ?= reset-check
+SIGNOFF_BASE_STEPS = $(SIGNOFF_RESET) eco-base handoff-base scan-check-base cells-check signoff-run-base
+SIGNOFF_ECO_STEPS = $(SIGNOFF_RESET) eco handoff-eco scan-check-eco signoff-run-eco
+.PHONY: reset-check signoff-base signoff-eco scan-check-base scan-check-eco signoff-run-base signoff-run-eco
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory reset-check || failed=1; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_RESET= || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_RESET= || failed=1; \
 	test $$failed -eq 0
 
-# Each step runs even when one before it failed, so one run shows every miss.
-signoff-base: $(FLOW_SIGNOFF_INPUTS) $(FLOW_DIR)/route_clock_check.txt
+signoff-base:
 	@failed=0; \
-	bash tools/reset_check.sh || failed=1; \
-	$(MAKE) --no-print-directory handoff-base || failed=1; \
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_FINAL_NETLIST) \
-	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_routed || failed=1; \
-	$(MAKE) --no-print-directory cells-check || failed=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	for step in $(SIGNOFF_BASE_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
 	test $$failed -eq 0
 
-# The rounds keep the base's chains, so the ECO netlist is shifted against the base's chain report.
-# Each round's clock, SLVT and utilization checks are part of make eco.
-signoff-eco: $(FLOW_SIGNOFF_INPUTS)
+signoff-eco:
 	@failed=0; \
-	$(MAKE) --no-print-directory eco || failed=1; \
-	bash tools/reset_check.sh || failed=1; \
-	$(MAKE) --no-print-directory handoff-eco || failed=1; \
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
-	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_OUT=build/scan_eco || failed=1; \
+	for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
+	test $$failed -eq 0
+
+# The rounds keep the base's chains, so both routed netlists shift against the base's chain report.
+scan-check-base: $(BASE_FINAL_NETLIST)
+	bash tools/scan_check.sh $(BASE_FINAL_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt build/scan_routed
+
+scan-check-eco: $(ECO_FINAL_NETLIST)
+	bash tools/scan_check.sh $(ECO_FINAL_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt build/scan_eco
+
+signoff-run-base: $(FLOW_SIGNOFF_INPUTS) $(BASE_FINAL_DEF) $(BASE_FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -D base_def=$(BASE_FINAL_DEF) -D base_gds=$(BASE_FINAL_GDS) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-run-eco: $(FLOW_SIGNOFF_INPUTS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(ECO_FINAL_DEF) -D eco_gds=$(ECO_FINAL_GDS) \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	test $$failed -eq 0
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
 
+# A dry run (make -n ci) lists each step's commands and runs none of them.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 ci:
+ifneq ($(DRY_RUN),)
+	$(MAKE) --no-print-directory $(CI_STEPS)
+else
 	@mkdir -p build/ci; : > build/ci/steps.txt; failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
@@ -169,6 +186,7 @@ ci:
 	done; \
 	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endif
 
 .PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
 

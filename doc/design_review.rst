@@ -315,3 +315,102 @@ faults below. Each has a fix or a written reason.
        wires and constraints, and the router's joint-input timing. The ECO
        rounds keep a hold floor that covers it.
      - ``runs/eco_start.rst``
+
+Review of release 1.1
+---------------------
+
+Before the work on release 1.1 (the SRAM corner model, a hold floor and the
+ECO rounds they call for), one reader with the requirements, the job and the
+landed constraints, ECO scripts, sign-off configurations and run records
+looked for faults in the job itself (DR-27 to DR-31). A reading of release
+1.0 found R-6 to R-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-27
+     - A margin added to ``constraints/seamount_common.sdc`` is read by the
+       clock-tree and global-route stages and sits in the flow's and
+       synthesis's stamps, so a clean ``make signoff`` would repair it
+       inside the frozen flow. The routed DEF would lose its digest and the
+       ECO stage would refuse it.
+     - serious
+     - The SRAM model is a file of its own, read only by sign-off's modes,
+       the ECO rounds' timing and the hand-off views. Synthesis stamps name
+       their three SDC files.
+     - ``runs/release_1_1.rst`` (base digest from an empty build)
+   * - DR-28
+     - An uncertainty on the SRAM clock pins replaces the clock's on both
+       sides in this timer, so ``-hold M`` there gives M instead of 8 + M
+       and drops the setup uncertainty to zero at 1,077 SRAM inputs.
+     - serious
+     - The model is a cell derate on the SRAM library cells. No pin
+       uncertainty is set.
+     - ``runs/sram_model.rst`` (an SRAM setup and an SRAM hold path with
+       their uncertainty and the scaled arcs)
+   * - DR-29
+     - The kit's flop hold times are within a few picoseconds of zero and
+       change sign from TT to FF, so a hold factor from them would relieve
+       the SRAM check. Their clock-to-output and setup rise 1.35 to 1.7
+       times from TT to SS against the SDC's 1.10.
+     - serious
+     - Delay and setup factors per corner from the kit's cells (1.514 late
+       and 1.610 setup at SS, 0.699 early at FF, OCV included), the typical
+       hold time kept at every corner, and a hold floor on slack.
+     - ``runs/sram_model.rst``, ``make sram-factors``
+   * - DR-30
+     - The SRAM inputs sit within a few picoseconds of a +10 ps floor, so a
+       budget spent on them first could leave nothing for the functional
+       and scan paths.
+     - minor
+     - Repairs in the order setup, hold at zero, then the floor on SRAM
+       inputs, functional and scan endpoints, with 180 instances kept in
+       reserve. The histogram before the changes had 10 endpoints under
+       +10 ps and 38 under +12 ps, so one round of 38 buffers served.
+     - ``runs/hold_floor.rst``
+   * - DR-31
+     - ``signoff-base`` and its views, scan shift and cell checks read the
+       frozen base, and the ECO rounds were timed only at 1111 ps.
+     - serious
+     - The base revision is the last shared round's layout, and every check
+       of the base reads it. Shared rounds are timed at 1149 and 1111 ps.
+     - ``runs/release_1_1.rst``
+   * - R-6
+     - The SRAM derate of 10% at every corner is far kinder than the kit's
+       own corner scaling, so SRAM paths were read about 90 ps optimistic
+       at SS.
+     - serious
+     - The plan's clocking section derives the corner model, and sign-off,
+       the ECO rounds and the views read it. Release 1.0 stays described as
+       timed with the old model.
+     - ``runs/sram_model.rst``
+   * - R-7
+     - ``make -n`` on ``signoff``, ``signoff-base``, ``signoff-eco`` or
+       ``ci`` ran the whole recipe, a sign-off run included, because
+       ``$(MAKE)`` shared a shell line with other commands.
+     - minor
+     - Each step is a target of its own, and the lines that call make do
+       nothing else. ``make -n ci`` lists the steps without the timing loop.
+     - ``make -n signoff`` and ``make -n ci`` print the steps and start
+       nothing
+   * - R-8
+     - ``make signoff`` ran the four-state reset check twice.
+     - minor
+     - ``make signoff`` runs it once. ``signoff-base`` and ``signoff-eco``
+       run it when called alone.
+     - ``make -n signoff``
+   * - R-9
+     - The ECO stage's branch for added and resized cells had never run.
+     - minor
+     - Round ``shared1`` adds 38 hold buffers through it. No locked cell
+       moved and no clock net changed. The router also rerouted two signal
+       nets beside the new wires that no touched cell drives, so the round
+       lists them in ``eco/shared1.rerouted``. Sign-off's routing, DRC and
+       LVS ran on the result.
+     - ``eco/compare_layouts.py`` in each round, ``runs/eco_shared1.rst``
