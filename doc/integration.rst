@@ -10,8 +10,10 @@ Revisions
 ---------
 
 Two revisions share one outline, pin placement, power grid, clock tree and
-set of scan chains. Release 1.0 (commit 80b6dda) delivers both, and ``make
-signoff`` on that commit rebuilds both from an empty build folder.
+set of scan chains. Release 1.1 delivers both, and ``make signoff`` on its
+commit rebuilds both from an empty build folder. Release 1.0 (commit
+80b6dda) is superseded; the section "Changes since release 1.0" below says
+what differs at the chip level.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +24,35 @@ signoff`` on that commit rebuilds both from an empty build folder.
      - Views
    * - Base, for first samples
      - 1149 ps (870 MHz)
-     - the routed layout of the frozen scripts
-     - ``build/flow/handoff/``
+     - the routed layout of the frozen scripts after the shared ECO round
+       ``shared1``, which added 38 hold buffers
+     - ``build/eco/handoff_base/``
    * - ECO revision
      - 1111 ps (900 MHz)
-     - the base layout after ECO round 1, which swapped six cells of the
-       pricing lane from LVT to SLVT
+     - the base revision's layout after ECO round 1, which swapped six cells
+       of the pricing lane from LVT to SLVT
      - ``build/eco/handoff/``
 
-The ECO round moved no cell and rerouted no net, so the two revisions have
-the same instances, wires, clock arrivals and port timing. Only the delay of
-six cells inside the lane differs.
+Round 1 moved no cell and rerouted no net, so the two revisions have the
+same instances, wires, clock arrivals and port timing. Only the delay of six
+cells inside the lane differs.
+
+Changes since release 1.0
+-------------------------
+
+- The SRAMs are timed with a factor per corner taken from the kit's own
+  cells instead of a flat 10%, in the block's sign-off and in the views. A
+  bank's read data arrives about 90 ps later at SS and 44 ps earlier at FF
+  than release 1.0's figures, and SRAM setup is 80.5 ps at SS. No SRAM path
+  of the block was near failing under either model.
+- Both revisions carry 38 hold buffers (``HB1xp67``) that release 1.0 did
+  not have, each on the data input of one endpoint: 3 on the trigger
+  table's address, 2 in the pricing lane, 6 behind ``host_req_spread[5:0]``
+  and 27 on scan inputs. Internal hold at FF rose from +4.4 ps to +12.1 ps.
+  The six on ``host_req_spread`` lengthen those inputs' hold arcs in the
+  timing models by about 15 ps at FF.
+- The outline, pins, supplies, clock trees and their arrivals, and the scan
+  chains and their order are unchanged.
 
 Views
 -----
@@ -69,8 +89,12 @@ The timing models leave out the input driver that the block's own SDC sets
 (``BUFx4_ASAP7_75t_L``), because the chip level times its real driver and
 would otherwise count one twice. They carry no derates, so the chip level
 applies its own 5% early and late derates to them. Paths into and out of the
-SRAMs rest on the fakeram views, which exist at the typical corner only and
-carry derates of 10%, so every figure through a macro is an estimate.
+SRAMs rest on the fakeram views, which exist at the typical corner only. Each
+model scales them to its corner as the plan's section "SRAM timing by
+corner" derives (at SS a bank's read data comes 330 ps after its clock, at
+FF 152 ps), so every figure through a macro is an estimate. The SDC of each
+mode carries the SRAM factors that hold at every corner, the slow ones late
+and the fast ones early, for a chip level that times the block flat.
 
 Each revision's views are read back in fresh sessions as the chip level reads
 them: the abstract, the three models and the netlist link with the same 422
@@ -190,11 +214,13 @@ At SS the update inputs have a setup time of up to 316 ps before the edge at
 the ``clk`` pin, and the quote outputs change up to 676 ps after it, the same
 in both revisions. The timing models carry these arcs port by port.
 
-Hold inside the block is met at FF by only 4.4 ps in both revisions. A
-chip-level run that times the block flat, from its netlist and SPEF under the
-chip's own clock arrivals and derates, can read internal hold a few
-picoseconds apart from the block's own sign-off, so such a run should check
-hold on the block's register-to-register paths as well as at its ports.
+Hold inside the block is met at FF by at least 12.1 ps in both revisions,
+against a floor of 10 ps. A chip-level run that times the block flat, from
+its netlist and SPEF under the chip's own clock arrivals and derates, can
+read internal hold a few picoseconds apart from the block's own sign-off.
+The floor covers the differences seen so far, but such a run should still
+check hold on the block's register-to-register paths as well as at its
+ports.
 
 Every data port has a buffer next to its pin, so the block shows one cell's
 input to the driver and one cell's output to the load. Both clocks must run

@@ -88,6 +88,17 @@ sign-off command's own checks are not in this list.
        report with an unparsed line, and a missing model
      - Exit 1 for each, naming the fault (`Hand-off views
        <handoff_views.rst>`_)
+   * - ECO layout comparison (``eco/compare_layouts.py``, in ``make eco``)
+     - Its ``--self-test`` on the frozen base and release 1.0's round 1:
+       copies of the result with one untouched cell moved by a site, one
+       untouched signal net's wire point moved, and one clock net's; by hand,
+       a DEF cut short, a broken wire statement and an unlisted added cell.
+       Round ``shared1`` without its list of rerouted nets, and round 1
+       judged with that list
+     - Each copy fails for exactly its fault and the real pair passes; the
+       hand-made inputs exit 1; ``shared1`` without the list fails on
+       ``_022506_`` and ``net2215``, and round 1 with it fails with "listed
+       as rerouted but did not change"
    * - One-lane proofs (``make proofs-self-test``)
      - The ask-queue mutation applied to the bid queue, where it matters,
        and the reciprocal register loaded from the raw table output

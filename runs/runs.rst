@@ -124,6 +124,30 @@ Runs
      - as the scan reorder
      - 0 beyond stock rules in both
      - core 32,841 um2, 55.4% utilization in both; 6 instances touched
+   * - `SRAM corner model <sram_model.rst>`_
+     - sign-off's timing of both release 1.0 layouts with the SRAM model; its first version failed the ``sdc`` check
+     - +39.28 ps at 1149 ps (base), sign-off; every SRAM read 90 ps less at SS
+     - 0 ps
+     - +4.40 ps at FF (sign-off), SRAM reads 44 ps less
+     - not run
+     - not run
+     - the release 1.0 layouts
+   * - `Hold floor <hold_floor.rst>`_
+     - hold scans at FF on sign-off's extraction, before and after round ``shared1``
+     - not run
+     - not run
+     - +4.97 ps before (10 endpoints under +10 ps), +12.09 ps after
+     - not run
+     - not run
+     - 38 hold buffers chosen
+   * - `ECO rounds of release 1.1 <eco_rounds_1_1.rst>`_
+     - ``shared1`` and ``round1`` through the ECO stage, then sign-off's slack on both
+     - +39.16 ps at 1149 ps (base), +15.65 ps at 1111 ps (ECO revision), sign-off
+     - 0 ps
+     - +12.09 ps at FF in both (sign-off)
+     - 0 router violations; 2 untouched nets rerouted
+     - not run
+     - 38 and 44 instances touched, 55.4% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
