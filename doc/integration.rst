@@ -49,8 +49,8 @@ Changes since release 1.0
   not have, each on the data input of one endpoint: 3 on the trigger
   table's address, 2 in the pricing lane, 6 behind ``host_req_spread[5:0]``
   and 27 on scan inputs. Internal hold at FF rose from +4.4 ps to +12.1 ps.
-  The six on ``host_req_spread`` lengthen those inputs' hold arcs in the
-  timing models by about 15 ps at FF.
+  The six on ``host_req_spread`` lower the hold time that the FF timing
+  model asks at those inputs by about 11 ps.
 - The outline, pins, supplies, clock trees and their arrivals, and the scan
   chains and their order are unchanged.
 

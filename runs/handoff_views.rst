@@ -293,3 +293,19 @@ in every view, 1,308 arcs compared, ``PASS 0 misses``, the worst arc 0.80 ps
 from the block (``quote_valid``, clock-to-output, rising). The
 round swapped six cells inside the lane and moved nothing, so its port arcs
 equal the base's.
+
+Release 1.1
+-----------
+
+The views of both revisions are now written from their final layouts
+(``shared1`` for the base, ``round1`` for the 900 MHz revision) with the SRAM
+corner model: each corner's model session sets ``SIGNOFF_ROLE`` to its own
+corner and the SDC session takes the slow factors late and the fast ones
+early. In the clean run of the release candidate the base revision's views
+read back with 422 pins in every view and 1,308 arcs compared, ``PASS 0
+misses``, the worst arc again 0.80 ps from the block (``quote_valid``,
+clock-to-output, rising). No compared arc passes through an SRAM, so the
+model left them as they were. The new buffers behind ``host_req_spread[5:0]``
+lower the hold times that the FF model asks there by about 11 ps (for
+``host_req_spread[1]`` from 7.25 to -3.49 ps at the smallest slews), but hold
+arcs are among those not compared.

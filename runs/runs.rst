@@ -148,6 +148,14 @@ Runs
      - 0 router violations; 2 untouched nets rerouted
      - not run
      - 38 and 44 instances touched, 55.4% utilization
+   * - `Both revisions of release 1.1 from a clean checkout <signoff_1_1.rst>`_, 0de5520
+     - one ``make signoff`` with ``--record`` from an empty build, SIGNOFF PASS on both configurations
+     - +39.2 ps at 1149 ps (base), +15.6 ps at 1111 ps (ECO revision), sign-off
+     - 0 ps
+     - +12.1 ps at FF in both (sign-off)
+     - as the scan reorder, 78 nets rerouted in ``shared1``
+     - 0 beyond stock rules in both
+     - core 32,841 um2, 55.4% utilization in both; 38 and 44 instances touched
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

@@ -4,37 +4,38 @@ seamount,bench_quote_latency_cycles,24
 seamount,bench_spread_cycles,8
 seamount,bench_spread_cycles_snapshots,8
 seamount,bench_spread_cycles_updates,12.868
-seamount,cell_area_um2,9135.35
+seamount,cell_area_um2,9137.56
 seamount,core_area_um2,32840.7
 seamount,die_area_um2,34470.4
+seamount,eco_touched_pct,0.0632437
 seamount,excepted_endpoints,560
 seamount,exceptions,8
-seamount,hold_slack_ns,0.004398
+seamount,hold_slack_ns,0.012088
 seamount,lane_cycles_per_spread,8
 seamount,max_delays_ns,1
 seamount,period_ns,1.149
-seamount,power_mw,61.352
-seamount,setup_slack_ns,0.039281
+seamount,power_mw,61.3522
+seamount,setup_slack_ns,0.03916
 seamount,synth_cells,49816
 seamount,timed_endpoints,47404
-seamount,wire_length_um,467635
+seamount,wire_length_um,467674
 seamount-eco,bench_pricing_lanes,1
 seamount-eco,bench_quote_latency_cycles,24
 seamount-eco,bench_spread_cycles,8
 seamount-eco,bench_spread_cycles_snapshots,8
 seamount-eco,bench_spread_cycles_updates,12.868
-seamount-eco,cell_area_um2,9135.35
+seamount-eco,cell_area_um2,9137.56
 seamount-eco,core_area_um2,32840.7
 seamount-eco,die_area_um2,34470.4
-seamount-eco,eco_touched_pct,0.00998585
+seamount-eco,eco_touched_pct,0.0732296
 seamount-eco,excepted_endpoints,560
 seamount-eco,exceptions,8
-seamount-eco,hold_slack_ns,0.004398
+seamount-eco,hold_slack_ns,0.012088
 seamount-eco,lane_cycles_per_spread,8
 seamount-eco,max_delays_ns,1
 seamount-eco,period_ns,1.111
-seamount-eco,power_mw,62.6012
-seamount-eco,setup_slack_ns,0.015645
+seamount-eco,power_mw,62.6015
+seamount-eco,setup_slack_ns,0.015646
 seamount-eco,synth_cells,49816
 seamount-eco,timed_endpoints,47404
-seamount-eco,wire_length_um,467635
+seamount-eco,wire_length_um,467674

@@ -114,6 +114,17 @@ macro outputs, inputs are address, write data and enables.
      - +13.9 ps
      - +13.9 ps
 
+The worst path of each class at SS with the model::
+
+    bank_read            512 pins, worst   719.99 ps  u_ladder.u_bank_g3_ask.u_macro/rd_out[34] -> u_ladder.g_output[7].held[34]$_DFF_P_/D
+    trigger_read          64 pins, worst    85.07 ps  u_ingress.u_trigger.u_macro/rd_out[52] -> u_scheduler.pending[30]$_DFF_P_/D
+    definition_read      256 pins, worst   135.44 ps  u_def.u_definitions.u_macro/rd_out[37] -> u_fetch.held_address[22]$_DFF_P_/D
+    book_read            128 pins, worst   337.23 ps  u_book.u_bank_ask.u_macro/rd_out[62] -> u_cfg.read_result[62]$_DFFE_PP_/D
+    bank_input           592 pins, worst   268.13 ps  u_def.definition_valid$_DFF_P_/QN -> u_ladder.u_bank_g2_bid.u_macro/addr_in[5]
+    trigger_input         73 pins, worst   319.99 ps  u_cfg.state[3]$_DFFE_PP_/QN -> u_ingress.u_trigger.u_macro/wd_in[49]
+    definition_input     264 pins, worst   107.60 ps  u_ingress.u_trigger.u_macro/rd_out[58] -> u_def.u_definitions.u_macro/addr_in[0]
+    book_input           148 pins, worst   158.95 ps  u_quote.book_ptr[2]$_DFFE_PP_/QN -> u_book.u_bank_bid.u_macro/wd_in[44]
+
 Every read lost 90 ps at SS and 44 ps of hold margin at FF, and every input
 25.5 ps of setup. The definition table's address comes straight from the
 trigger table's read data, so it lost both (115.8 ps). No SRAM path came near
