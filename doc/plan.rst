@@ -724,23 +724,38 @@ the level arrives. A data path of at most 1000 ps therefore settles with at
 least 2.6 ns to spare (1111 ps plus 2500 ps, less 1000 ps) in either
 direction.
 
-ECO revision
-~~~~~~~~~~~~
+ECO revisions
+~~~~~~~~~~~~~
 
-The 900 MHz revision is a scripted ECO on the routed 870 MHz database. The
-RTL, logic, floorplan, pins and clock tree stay frozen. Rounds may resize
-cells, swap Vt within the SLVT cap of 32% of cells, add or remove buffers and
-move cells, and together they may touch at most 3% of the instances (1,802
-of the 60,085 in the routed base revision). No flops are added, and insertion and skew still hold.
+Both delivered revisions are scripted ECOs on the routed database of the
+frozen scripts. The RTL, logic, floorplan, pins and clock tree stay frozen.
+Rounds may resize cells, swap Vt within the SLVT cap of 32% of cells, add or
+remove buffers and move cells, and together the rounds of one revision may
+touch at most 3% of the instances (1,802 of the 60,085 in the frozen base).
+No flops are added, and insertion and skew still hold.
 
-Each round is a change list chosen by ``eco/choose.py`` from the worst setup
-paths at SS of the layout before it, and applied by ``eco/apply.tcl`` to a
-copy of that layout. The chooser swaps LVT cells on those paths to their SLVT
-twins, which have the same outline and pins, so such a round leaves
-placement and wires as they are. It keeps a setup target and a hold floor in
-the flow's own timing that allow for the gap between the flow's extraction
-and sign-off's (5 ps and 15 ps in round 1, derived in the starting point's
-run record).
+Rounds that both revisions need are shared: they are derived once on the
+frozen base, timed at 1149 and 1111 ps, and their result is the 870 MHz
+revision. The 900 MHz revision starts from the last shared round and adds
+its own rounds at 1111 ps. Repairs go in this order: setup at SS at the
+revision's period, hold at FF to zero, then the hold floor, SRAM inputs
+first, then functional registers and ports, then scan inputs.
+
+Each round is a change list applied by ``eco/apply.tcl`` to a copy of the
+layout before it, which must have the digest that the list names. Setup
+rounds come from ``eco/choose.py``, which swaps LVT cells on the worst paths
+at SS to their SLVT twins. Those have the same outline and pins, so such a
+round leaves placement and wires as they are. It keeps a setup target and a
+hold floor in the flow's own timing that allow for the gap between the
+flow's extraction and sign-off's (5 ps and 15 ps, derived in the starting
+point's run record). Hold rounds come from ``eco/choose_hold.py``, which reads
+sign-off's own extraction at FF, so its figures are sign-off's, and puts a
+hold buffer on the data input of each endpoint under +12 ps, where it delays
+no other endpoint. Every such endpoint must keep +5 ps of setup at SS at both
+periods after the buffer. Added and resized cells are placed at their load
+and legalized with every other cell locked, and only their nets lose their
+wires before incremental routing. ``eco/compare_layouts.py`` then checks the
+result against its start.
 
 Floorplan
 ---------

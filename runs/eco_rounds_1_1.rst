@@ -163,3 +163,8 @@ Sign-off's timing
 
 Touched instances: the 870 MHz revision 38 of 1,802, the 900 MHz revision 44
 (38 shared and 6 of its own). Both keep 11,271 sequential cells.
+
+Power on the workload at TT, from the whole sign-off runs: 61.35 mW for the
+870 MHz revision before and after ``shared1`` (the 38 small buffers move it
+by less than 0.01 mW), and 62.60 mW for the 900 MHz revision in both
+releases (`Both revisions of release 1.1 <signoff_1_1.rst>`_).
