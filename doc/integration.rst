@@ -10,8 +10,8 @@ Revisions
 ---------
 
 Two revisions share one outline, pin placement, power grid, clock tree and
-set of scan chains. Release 1.1 delivers both, and ``make signoff`` on its
-commit rebuilds both from an empty build folder. Release 1.0 (commit
+set of scan chains. Release 1.1 (commit 8d43c73) delivers both, and ``make
+signoff`` on that commit rebuilds both from an empty build folder. Release 1.0 (commit
 80b6dda) is superseded; the section "Changes since release 1.0" below says
 what differs at the chip level.
 

@@ -156,6 +156,14 @@ Runs
      - as the scan reorder, 78 nets rerouted in ``shared1``
      - 0 beyond stock rules in both
      - core 32,841 um2, 55.4% utilization in both; 38 and 44 instances touched
+   * - `Release 1.1 <release_1_1.rst>`_, 8d43c73
+     - one ``make signoff`` from an empty build, then ``--release`` on both configurations, SIGNOFF PASS in all four runs
+     - +39.2 ps at 1149 ps (base), +15.6 ps at 1111 ps (ECO revision), sign-off
+     - 0 ps
+     - +12.1 ps at FF in both (sign-off)
+     - as the scan reorder, 78 nets rerouted in ``shared1``
+     - 0 beyond stock rules in both
+     - core 32,841 um2, 55.4% utilization in both; 38 and 44 instances touched
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
