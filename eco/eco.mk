@@ -121,14 +121,12 @@ eco: eco-base $(foreach round,$(ECO_OWN_ROUNDS),eco-$(round)) eco-check
 # each revision's union of rounds against the touched budget, and its sequential cells against the base's
 eco-check-base: $(ECO_DIR)/eco_check_base.txt
 eco-check: $(ECO_DIR)/eco_check.txt
+eco_union_check = python3 eco/touched.py $(word 1,$^) $(word 2,$^) --max-touched $(ECO_MAX_TOUCHED) > $@.new \
+	|| { cat $@.new; rm -f $@.new; exit 1; }; mv $@.new $@; cat $@
 $(ECO_DIR)/eco_check_base.txt: $(FLOW_DIR)/7_route.def $(BASE_FINAL_DEF) eco/touched.py
-	python3 eco/touched.py $(word 1,$^) $(word 2,$^) --max-touched $(ECO_MAX_TOUCHED) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	cat $@
+	$(eco_union_check)
 $(ECO_DIR)/eco_check.txt: $(FLOW_DIR)/7_route.def $(ECO_FINAL_DEF) eco/touched.py
-	python3 eco/touched.py $(word 1,$^) $(word 2,$^) --max-touched $(ECO_MAX_TOUCHED) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	cat $@
+	$(eco_union_check)
 
 # Change lists are derived, not rebuilt: make eco-next ECO_NEXT=round2 writes eco/round2.changes
 # with Vt swaps on the worst setup paths, and make eco-next-hold ECO_NEXT=shared2 writes hold

@@ -45,7 +45,7 @@ if {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""} {
     set listed [open $::env(ECO_PINS)]
     foreach name [split [string trim [read $listed]] "\n"] {
         set pin [get_pins $name]
-        set slack [get_property $pin slack_[expr {$check eq "max" ? "max" : "min"}]]
+        set slack [get_property $pin slack_$check]
         puts $dump "pin $name $slack"
     }
     close $listed
