@@ -161,11 +161,16 @@ def main():
     delay_ss = max(ratios["clock_to_q"]["SS"], ratios["buffer"]["SS"])
     delay_ff = min(ratios["clock_to_q"]["FF"], ratios["buffer"]["FF"])
     setup_ss = max(ratios["setup"]["SS"], delay_ss)
+
+    # A memory's hold time grows at SS with its input latch's delays, which the buffer stands
+    # for. At FF and TT the typical hold time is kept, so hold there gets no relief.
+    hold_ss = ratios["buffer"]["SS"] * (1 + OCV)
     print()
-    print("factors, 5% OCV included   late delay  early delay  setup check")
-    print(f"{'SS':<27}{delay_ss * (1 + OCV):>11.3f}{TYPICAL_ONLY_EARLY:>13.3f}{setup_ss * (1 + OCV):>13.3f}")
-    print(f"{'FF':<27}{TYPICAL_ONLY_LATE:>11.3f}{delay_ff * (1 - OCV):>13.3f}{TYPICAL_ONLY_LATE:>13.3f}")
-    print(f"{'TT':<27}{TYPICAL_ONLY_LATE:>11.3f}{TYPICAL_ONLY_EARLY:>13.3f}{TYPICAL_ONLY_LATE:>13.3f}")
+    print("factors, 5% OCV included   late delay  early delay  setup check  hold check")
+    print(f"{'SS':<27}{delay_ss * (1 + OCV):>11.3f}{TYPICAL_ONLY_EARLY:>13.3f}{setup_ss * (1 + OCV):>13.3f}"
+          f"{hold_ss:>12.3f}")
+    print(f"{'FF':<27}{TYPICAL_ONLY_LATE:>11.3f}{delay_ff * (1 - OCV):>13.3f}{TYPICAL_ONLY_LATE:>13.3f}{1.0:>12.3f}")
+    print(f"{'TT':<27}{TYPICAL_ONLY_LATE:>11.3f}{TYPICAL_ONLY_EARLY:>13.3f}{TYPICAL_ONLY_LATE:>13.3f}{1.0:>12.3f}")
     return 0
 
 
