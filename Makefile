@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# 1149 for the 870 MHz revision, 1111 for 900 MHz
+# 1149 for the frozen base and the 870 MHz revision; the later revisions' periods are in eco/eco.mk
 CLK_PERIOD_PS ?= 1149
 export CLK_PERIOD_PS
 
@@ -118,9 +118,9 @@ cells-check: $(BASE_FINAL_DEF)
 reset-check:
 	bash tools/reset_check.sh
 
-# Sign-off of both revisions, each with the project's own checks beside it: scan shift of the
+# Sign-off of the three revisions, each with the project's own checks beside it: scan shift of the
 # routed netlist, clock insertion and skew on the routed wires, SLVT share and utilization, the
-# touched instances and the sequential cells, and once for both the four-state reset check.
+# touched instances and the sequential cells, and once for all the four-state reset check.
 # Every step runs even when one before it failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The lines that call make do nothing else, so make -n lists the steps and runs none of them.
@@ -129,17 +129,21 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ECO_CONFIG = signoff/seamount_eco.toml
 SIGNOFF_DIRS = -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST))
-# The reset check is of the RTL, the same for both revisions: make signoff runs it once.
+# The reset check is of the RTL, the same for every revision: make signoff runs it once.
 SIGNOFF_RESET ?= reset-check
 SIGNOFF_BASE_STEPS = $(SIGNOFF_RESET) eco-base handoff-base scan-check-base cells-check signoff-run-base
 SIGNOFF_ECO_STEPS = $(SIGNOFF_RESET) eco handoff-eco scan-check-eco signoff-run-eco
-.PHONY: reset-check signoff-base signoff-eco scan-check-base scan-check-eco signoff-run-base signoff-run-eco
+SIGNOFF_950_CONFIG = signoff/seamount_950.toml
+SIGNOFF_950_STEPS = $(SIGNOFF_RESET) eco-950 handoff-950 scan-check-950 signoff-run-950
+.PHONY: reset-check signoff-base signoff-eco signoff-950 scan-check-base scan-check-eco scan-check-950 \
+	signoff-run-base signoff-run-eco signoff-run-950
 
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory reset-check || failed=1; \
 	$(MAKE) --no-print-directory signoff-base SIGNOFF_RESET= || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_RESET= || failed=1; \
+	$(MAKE) --no-print-directory signoff-950 SIGNOFF_RESET= || failed=1; \
 	test $$failed -eq 0
 
 signoff-base:
@@ -152,6 +156,11 @@ signoff-eco:
 	for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
 	test $$failed -eq 0
 
+signoff-950:
+	@failed=0; \
+	for step in $(SIGNOFF_950_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
+	test $$failed -eq 0
+
 # The rounds keep the base's chains, so both routed netlists shift against the base's chain report.
 scan-check-base: $(BASE_FINAL_NETLIST)
 	bash tools/scan_check.sh $(BASE_FINAL_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt build/scan_routed
@@ -159,12 +168,19 @@ scan-check-base: $(BASE_FINAL_NETLIST)
 scan-check-eco: $(ECO_FINAL_NETLIST)
 	bash tools/scan_check.sh $(ECO_FINAL_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt build/scan_eco
 
+scan-check-950: $(GRADE_FINAL_NETLIST)
+	bash tools/scan_check.sh $(GRADE_FINAL_NETLIST) $(FLOW_DIR)/reports/scan_chains.txt build/scan_950
+
 signoff-run-base: $(FLOW_SIGNOFF_INPUTS) $(BASE_FINAL_DEF) $(BASE_FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -D base_def=$(BASE_FINAL_DEF) -D base_gds=$(BASE_FINAL_GDS) \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-run-eco: $(FLOW_SIGNOFF_INPUTS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(ECO_FINAL_DEF) -D eco_gds=$(ECO_FINAL_GDS) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-run-950: $(FLOW_SIGNOFF_INPUTS) $(GRADE_FINAL_DEF) $(GRADE_FINAL_GDS)
+	signoff run $(SIGNOFF_950_CONFIG) $(SIGNOFF_DIRS) -D grade_def=$(GRADE_FINAL_DEF) -D grade_gds=$(GRADE_FINAL_GDS) \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: each step is timed and all are run, and the target fails if any step failed
