@@ -8,7 +8,12 @@ ECO_DIR ?= build/eco
 ECO_PERIOD_PS = 1111
 ECO_SHARED_ROUNDS = shared1
 ECO_OWN_ROUNDS = round1
-ECO_ROUNDS = $(ECO_SHARED_ROUNDS) $(ECO_OWN_ROUNDS)
+
+# The 950 MHz speed grade has a period of its own, so that the frozen stages' CLK_PERIOD_PS
+# and stamps stay as they are. Its rounds start from the 900 MHz revision's last one.
+GRADE_PERIOD_PS = 1052
+GRADE_ROUNDS = speed1 speed2 speed3
+ECO_ROUNDS = $(ECO_SHARED_ROUNDS) $(ECO_OWN_ROUNDS) $(GRADE_ROUNDS)
 
 # start of each round: the frozen base for the first, else the round before it
 ECO_STARTS = $(FLOW_DIR)/7_route $(addprefix $(ECO_DIR)/,$(addsuffix /eco,$(ECO_ROUNDS)))
@@ -23,16 +28,33 @@ BASE_FINAL_GDS = $(dir $(BASE_FINAL))seamount.gds
 BASE_HANDOFF_DIR = $(ECO_DIR)/handoff_base
 BASE_FINAL_NETLIST = $(BASE_HANDOFF_DIR)/seamount.v
 
-# the 900 MHz revision's layout: the last round
-ECO_LAST = $(ECO_DIR)/$(lastword $(ECO_ROUNDS))
+# the 900 MHz revision's layout: its last round
+ECO_LAST = $(ECO_DIR)/$(lastword $(ECO_SHARED_ROUNDS) $(ECO_OWN_ROUNDS))
 ECO_FINAL_ODB = $(ECO_LAST)/eco.odb
 ECO_FINAL_DEF = $(ECO_LAST)/eco.def
 ECO_FINAL_GDS = $(ECO_LAST)/seamount.gds
 ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 ECO_FINAL_NETLIST = $(ECO_HANDOFF_DIR)/seamount.v
 
-# touched budget of each revision over all its rounds: 3% of the frozen base's 60,085 instances
+# the 950 MHz revision's layout: the last of all rounds
+GRADE_LAST = $(ECO_DIR)/$(lastword $(ECO_ROUNDS))
+GRADE_FINAL_ODB = $(GRADE_LAST)/eco.odb
+GRADE_FINAL_DEF = $(GRADE_LAST)/eco.def
+GRADE_FINAL_GDS = $(GRADE_LAST)/seamount.gds
+GRADE_HANDOFF_DIR = $(ECO_DIR)/handoff_950
+GRADE_FINAL_NETLIST = $(GRADE_HANDOFF_DIR)/seamount.v
+
+# touched budget of each revision over all its rounds: 3% of the frozen base's 60,085 instances.
+# The 950 MHz revision keeps 180 of them unused.
 ECO_MAX_TOUCHED = 1802
+GRADE_MAX_TOUCHED = 1622
+
+# A round may swap flops to SLVT, so every session from the rounds on, the views included,
+# reads the SLVT flops beside the LVT ones. The frozen stages keep their own lists.
+ECO_SEQ_SLVT = $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib
+CORNER_LIBS_slow = $(firstword $(FLOW_LIBS)) $(call ECO_SEQ_SLVT,SS) $(wordlist 2,99,$(FLOW_LIBS))
+CORNER_LIBS_fast = $(firstword $(FLOW_FAST_LIBS)) $(call ECO_SEQ_SLVT,FF) $(wordlist 2,99,$(FLOW_FAST_LIBS))
+CORNER_LIBS_typical = $(subst _FF_,_TT_,$(CORNER_LIBS_fast))
 
 ECO_CORNERS = slow fast
 ECO_MODES = func shift
@@ -44,7 +66,8 @@ SIGNOFF_CORNER_typical = TT
 .PHONY: eco eco-base eco-check eco-check-base eco-next eco-next-hold
 
 # $(call eco_session,SCRIPT,LOG,SETTINGS): one session in the placer
-eco_session = $(3) FLOW_SDC=$(FLOW_SDC) $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+eco_session = $(3) FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" \
+	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # The base layout must be the one that the rounds were derived from.
 $(ECO_DIR)/base.sha256: $(FLOW_DIR)/7_route.def eco/base.sha256
@@ -114,19 +137,25 @@ endef
 # Shared rounds are timed at both periods, so that no delay they add costs the 900 MHz revision.
 $(foreach round,$(ECO_SHARED_ROUNDS),$(eval $(call eco_round,$(round),$(CLK_PERIOD_PS) $(ECO_PERIOD_PS))))
 $(foreach round,$(ECO_OWN_ROUNDS),$(eval $(call eco_round,$(round),$(ECO_PERIOD_PS))))
+$(foreach round,$(GRADE_ROUNDS),$(eval $(call eco_round,$(round),$(GRADE_PERIOD_PS))))
 
+.PHONY: eco-950 eco-check-950
 eco-base: $(foreach round,$(ECO_SHARED_ROUNDS),eco-$(round)) eco-check-base
 eco: eco-base $(foreach round,$(ECO_OWN_ROUNDS),eco-$(round)) eco-check
+eco-950: eco $(foreach round,$(GRADE_ROUNDS),eco-$(round)) eco-check-950
 
 # each revision's union of rounds against the touched budget, and its sequential cells against the base's
 eco-check-base: $(ECO_DIR)/eco_check_base.txt
 eco-check: $(ECO_DIR)/eco_check.txt
-eco_union_check = python3 eco/touched.py $(word 1,$^) $(word 2,$^) --max-touched $(ECO_MAX_TOUCHED) > $@.new \
+eco-check-950: $(ECO_DIR)/eco_check_950.txt
+eco_union_check = python3 eco/touched.py $(word 1,$^) $(word 2,$^) --max-touched $(1) > $@.new \
 	|| { cat $@.new; rm -f $@.new; exit 1; }; mv $@.new $@; cat $@
 $(ECO_DIR)/eco_check_base.txt: $(FLOW_DIR)/7_route.def $(BASE_FINAL_DEF) eco/touched.py
-	$(eco_union_check)
+	$(call eco_union_check,$(ECO_MAX_TOUCHED))
 $(ECO_DIR)/eco_check.txt: $(FLOW_DIR)/7_route.def $(ECO_FINAL_DEF) eco/touched.py
-	$(eco_union_check)
+	$(call eco_union_check,$(ECO_MAX_TOUCHED))
+$(ECO_DIR)/eco_check_950.txt: $(FLOW_DIR)/7_route.def $(GRADE_FINAL_DEF) eco/touched.py
+	$(call eco_union_check,$(GRADE_MAX_TOUCHED))
 
 # Change lists are derived, not rebuilt: make eco-next ECO_NEXT=round2 writes eco/round2.changes
 # with Vt swaps on the worst setup paths, and make eco-next-hold ECO_NEXT=shared2 writes hold
@@ -183,8 +212,9 @@ eco-next-hold: $(ECO_NEXT_START).odb
 # hand-off views of both revisions
 $(eval $(call handoff_views,base,$(BASE_FINAL_ODB),$(BASE_FINAL_GDS),$(CLK_PERIOD_PS),$(BASE_HANDOFF_DIR)))
 $(eval $(call handoff_views,eco,$(ECO_FINAL_ODB),$(ECO_FINAL_GDS),$(ECO_PERIOD_PS),$(ECO_HANDOFF_DIR)))
+$(eval $(call handoff_views,950,$(GRADE_FINAL_ODB),$(GRADE_FINAL_GDS),$(GRADE_PERIOD_PS),$(GRADE_HANDOFF_DIR)))
 .PHONY: handoff
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-950
 
 # SRAM corner factors of constraints/seamount_sram.sdc: the operating point of the SRAM pins on
 # the frozen base layout at the typical corner, and the kit's cells read there
@@ -200,3 +230,57 @@ build/sram/factors.txt: build/sram/pins.txt flow/sram_factors.py
 	    --output-load $$(awk '$$1 == "output_load_ff" {print $$2}' $<) \
 	    --input-slew $$(awk '$$1 == "input_pin_slew_ps" {print $$2}' $<) > $@
 	cat $@
+
+# Hold at the SRAM inputs of a layout in each mode at SS and FF, on sign-off's own SPEF of
+# that corner when SRAM_HOLD_SPEF_DIR names a sign-off run's parasitics folder:
+# make sram-hold SRAM_HOLD_LAYOUT=build/eco/shared1/eco SRAM_HOLD_SPEF_DIR=...
+SRAM_HOLD_LAYOUT ?= $(BASE_FINAL)
+SRAM_HOLD_SPEF_DIR ?=
+SRAM_HOLD_PERIOD ?= $(CLK_PERIOD_PS)
+SRAM_HOLD_OUT ?= build/sram/hold_$(notdir $(patsubst %/eco,%,$(SRAM_HOLD_LAYOUT)))_$(SRAM_HOLD_PERIOD)
+.PHONY: sram-hold
+sram-hold: $(SRAM_HOLD_LAYOUT).odb eco/sram_hold.tcl constraints/seamount_sram.sdc
+	mkdir -p $(SRAM_HOLD_OUT)
+	$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_session,eco/sram_hold.tcl,\
+	    $(SRAM_HOLD_OUT)/$(mode)_$(corner).log,FLOW_IN=$< FLOW_OUT=$(SRAM_HOLD_OUT)/$(mode)_$(corner).txt \
+	    FLOW_CORNER_LIBS="$(CORNER_LIBS_$(corner))" SIGNOFF_ROLE=$(corner) SIGNOFF_CORNER=$(SIGNOFF_CORNER_$(corner)) \
+	    CLK_PERIOD_PS=$(SRAM_HOLD_PERIOD) ECO_MODE=$(mode) \
+	    ECO_SPEF=$(if $(SRAM_HOLD_SPEF_DIR),$(SRAM_HOLD_SPEF_DIR)/$(SIGNOFF_CORNER_$(corner)).spef));))
+	cat $(SRAM_HOLD_OUT)/*.txt
+
+# Speed-grade rounds: make eco-grade-next ECO_NEXT=speed1 GRADE_HOLD_SPEF=... writes
+# eco/speed1.changes with Vt swaps weighed by the failing endpoints that each cell serves, from
+# setup at SS and hold at FF of the layout before ECO_NEXT. Hold is read on sign-off's FF SPEF
+# of that layout with a floor of GRADE_HOLD_FLOOR; without it, on the flow's extraction with
+# 3.5 ps more, since the flow reads hold up to that much better than sign-off.
+GRADE_TARGET ?= 3
+GRADE_WINDOW ?= 30
+GRADE_PATHS_PER_END ?= 20
+GRADE_HOLD_WINDOW ?= 40
+GRADE_HOLD_FLOOR ?= 10
+GRADE_HOLD_SPEF ?=
+GRADE_SETUP_SPEF ?=
+GRADE_CREDIT ?= 0.8
+GRADE_BUDGET ?= 400
+.PHONY: eco-grade-next
+eco-grade-next: $(ECO_NEXT_START).odb eco/grade_dump.tcl eco/choose_speed.py
+	mkdir -p $(ECO_NEXT_DIR)
+	$(call eco_session,eco/grade_dump.tcl,$(ECO_NEXT_DIR)/setup.log,FLOW_IN=$< \
+	    FLOW_CORNER_LIBS="$(CORNER_LIBS_slow)" SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	    ECO_MODE=func ECO_CHECK=max ECO_WINDOW=$(GRADE_WINDOW) ECO_PATHS_PER_END=$(GRADE_PATHS_PER_END) \
+	    ECO_SPEF=$(GRADE_SETUP_SPEF) \
+	    ECO_OUT=$(ECO_NEXT_DIR)/setup.dump)
+	awk '$$1 == "stage" || $$1 == "launch" {print $$2}' $(ECO_NEXT_DIR)/setup.dump | sort -u > $(ECO_NEXT_DIR)/cells.txt
+	$(foreach mode,$(ECO_MODES),$(call eco_session,eco/grade_dump.tcl,$(ECO_NEXT_DIR)/hold_$(mode).log,FLOW_IN=$< \
+	    FLOW_CORNER_LIBS="$(CORNER_LIBS_fast)" SIGNOFF_ROLE=fast SIGNOFF_CORNER=FF CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	    ECO_MODE=$(mode) ECO_CHECK=min ECO_WINDOW=$(GRADE_HOLD_WINDOW) ECO_SPEF=$(GRADE_HOLD_SPEF) \
+	    ECO_CELLS=$(ECO_NEXT_DIR)/cells.txt ECO_OUT=$(ECO_NEXT_DIR)/hold_$(mode).dump);)
+	python3 eco/path_classes.py $(ECO_NEXT_DIR)/setup.dump > $(ECO_NEXT_DIR)/classes.txt
+	cat $(ECO_NEXT_DIR)/classes.txt
+	python3 eco/choose_speed.py --setup $(ECO_NEXT_DIR)/setup.dump \
+	    $(addprefix --hold $(ECO_NEXT_DIR)/hold_,$(addsuffix .dump,$(ECO_MODES))) \
+	    $(addprefix --slow-lib ,$(CORNER_LIBS_slow)) $(addprefix --fast-lib ,$(CORNER_LIBS_fast)) \
+	    --target $(GRADE_TARGET) --hold-floor $$(awk 'BEGIN {print $(GRADE_HOLD_FLOOR) + $(if $(GRADE_HOLD_SPEF),0,3.5)}') \
+	    --credit $(GRADE_CREDIT) --budget $(GRADE_BUDGET) --round $(ECO_NEXT) \
+	    $(addprefix --touched eco/,$(addsuffix .touched,$(call eco_before,$(ECO_NEXT),$(ECO_ROUNDS)))) \
+	    --start-digest $$(sha256sum $(ECO_NEXT_START).def | cut -d' ' -f1) --output eco/$(ECO_NEXT).changes
