@@ -27,6 +27,7 @@ if {$listed_digest ne $start_digest} {
 }
 
 # changes
+set before_legal [dict create]
 set swapped {}
 set resized {}
 set added {}
@@ -149,7 +150,10 @@ foreach line $lines {
             if {$y == $row_y && $x >= $row_x && $x + [[$inst getMaster] getWidth] <= [[$row getBBox] xMax]
                     && ($x - $row_x) % $pitch == 0} {
                 set on_grid 1
-                $inst setOrient [$row getOrient]
+                # a cell that changes rows takes the row's orientation; one that stays keeps its own
+                if {[lindex [$inst getLocation] 1] != $y} {
+                    $inst setOrient [$row getOrient]
+                }
                 break
             }
         }
@@ -170,6 +174,7 @@ foreach line $lines {
     }
     if {$kind eq "size"} {
         check_movable $inst resized
+        dict set before_legal $name [$inst getLocation]
     }
     set old_width [[$inst getMaster] getWidth]
     if {![$inst swapMaster $master]} {
@@ -179,6 +184,11 @@ foreach line $lines {
     if {$kind eq "swap" && [$master getWidth] != $old_width} {
         error "$name: $to is not a twin of $from"
     }
+    # A flipped cell keeps its right edge when its master changes: put its origin back, so that
+    # a larger cell grows to the right as the list's fit assumed.
+    if {$kind eq "size"} {
+        $inst setLocation {*}[dict get $before_legal $name]
+    }
     lappend [expr {$kind eq "swap" ? "swapped" : "resized"}] $name
 }
 puts "changes: [llength $swapped] Vt swaps, [llength $resized] resized, [llength $added] buffers added,\
@@ -187,11 +197,6 @@ puts "changes: [llength $swapped] Vt swaps, [llength $resized] resized, [llength
 # Resized, moved and added cells are legalized with every other cell locked, and only their
 # nets other than clock nets are rerouted. A resized cell that the legalizer had to move is
 # refused unless the list moves it too, and a moved cell must stay on its named site.
-set before_legal [dict create]
-foreach name $resized {
-    set inst [$block findInst $name]
-    dict set before_legal $name [$inst getLocation]
-}
 set changed [concat $resized $added [dict keys $moved]]
 if {[llength $changed] > 0} {
     remove_fillers
@@ -208,7 +213,8 @@ if {[llength $changed] > 0} {
     }
     foreach name $resized {
         if {![dict exists $moved $name] && [[$block findInst $name] getLocation] ne [dict get $before_legal $name]} {
-            error "$name no longer fits its site after resizing, and the list does not move it"
+            error "$name no longer fits its site after resizing, and the list does not move it\
+                   (legalized from [dict get $before_legal $name] to [[$block findInst $name] getLocation])"
         }
     }
     dict for {name location} $moved {
