@@ -12,7 +12,7 @@ ECO_OWN_ROUNDS = round1
 # The 950 MHz speed grade has a period of its own, so that the frozen stages' CLK_PERIOD_PS
 # and stamps stay as they are. Its rounds start from the 900 MHz revision's last one.
 GRADE_PERIOD_PS = 1052
-GRADE_ROUNDS = speed1 speed2 speed3
+GRADE_ROUNDS = speed1 speed2 speed3 speed4 speed5
 ECO_ROUNDS = $(ECO_SHARED_ROUNDS) $(ECO_OWN_ROUNDS) $(GRADE_ROUNDS)
 
 # start of each round: the frozen base for the first, else the round before it
@@ -284,3 +284,20 @@ eco-grade-next: $(ECO_NEXT_START).odb eco/grade_dump.tcl eco/choose_speed.py
 	    --credit $(GRADE_CREDIT) --budget $(GRADE_BUDGET) --round $(ECO_NEXT) \
 	    $(addprefix --touched eco/,$(addsuffix .touched,$(call eco_before,$(ECO_NEXT),$(ECO_ROUNDS)))) \
 	    --start-digest $$(sha256sum $(ECO_NEXT_START).def | cut -d' ' -f1) --output eco/$(ECO_NEXT).changes
+
+# Sizing rounds of the speed grade: make eco-grade-size ECO_NEXT=speed5 GRADE_HOLD_SPEF=...
+# GRADE_SETUP_SPEF=... writes eco/speed5.changes by trial on sign-off's wires of the layout
+# before ECO_NEXT (eco/size_trial.tcl).
+GRADE_SIZE_MOST ?= 60
+GRADE_MOVES ?= 0
+GRADE_EXCLUDE ?=
+.PHONY: eco-grade-size
+eco-grade-size: $(ECO_NEXT_START).odb eco/size_trial.tcl
+	test -s "$(GRADE_SETUP_SPEF)" -a -s "$(GRADE_HOLD_SPEF)" || { echo "GRADE_SETUP_SPEF and GRADE_HOLD_SPEF name no sign-off SPEFs"; exit 1; }
+	mkdir -p $(ECO_NEXT_DIR)
+	$(call eco_session,eco/size_trial.tcl,$(ECO_NEXT_DIR)/size_trial.log,ECO_IN=$< ECO_START_DEF=$(ECO_NEXT_START).def \
+	    CLK_PERIOD_PS=$(GRADE_PERIOD_PS) ECO_SETUP_SPEF=$(GRADE_SETUP_SPEF) ECO_HOLD_SPEF=$(GRADE_HOLD_SPEF) \
+	    ECO_TARGET=$(GRADE_TARGET) ECO_HOLD_FLOOR=$(GRADE_HOLD_FLOOR) ECO_MOST=$(GRADE_SIZE_MOST) ECO_MOVES=$(GRADE_MOVES) \
+	    ECO_EXCLUDE="$(GRADE_EXCLUDE)" \
+	    ECO_ROUND=$(ECO_NEXT) ECO_OUT=eco/$(ECO_NEXT).changes)
+	grep '^trial' $(ECO_NEXT_DIR)/size_trial.log
