@@ -541,14 +541,19 @@ at SS (1.442) and the smaller at FF (0.736), each the side that is
 pessimistic where that corner is judged. The setup factor takes the larger of
 the setup and delay ratios (1.534 at SS). The 5% OCV goes on top, because an
 instance derate replaces the global one for these cells. The flop's hold
-times fall from TT to FF and some change sign, so no hold ratio is taken. The
-typical 50 ps hold time stands at FF with no relief, and the hold margin at
-the SRAM inputs comes from the hold floor below.
+times fall from TT to FF and some change sign, so no hold ratio is taken from
+them. The typical 50 ps hold time stands at FF with no relief, and the hold
+margin at the SRAM inputs comes from the hold floor below. At SS a memory's
+hold time grows with its input latch's delays, so it is scaled there by the
+buffer ratio with OCV (1.321 x 1.05 = 1.387, 69.4 ps). The timer applies the
+early ``cell_check`` derate to the hold check (``runs/sram_hold_ss.rst``).
 
 Sign-off holds a typical-only view to at least 10% either way at every
 corner, so each corner's factor goes on the side that its checks use and the
 other side keeps the 10%. A session that loads several corners takes the
-slow factors late and the fast ones early, which is safe at every corner.
+slow factors late and the fast ones early. It keeps the typical hold time,
+because hold binds at FF there: the SRAM inputs have about 14 ps at FF and
+over 55 ps at SS with the longer hold time.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +568,7 @@ slow factors late and the fast ones early, which is safe at every corner.
      - 1.514
      - 0.90
      - 1.610
-     - 1.0
+     - 1.387
    * - FF
      - 1.10
      - 0.699
@@ -1060,9 +1065,12 @@ Size
 
 The specification estimates the block at about 52,000 instances plus the 12
 macros, with a ceiling of 104,000. The pricing lanes move the size most.
-Synthesis gave 82,633 cells with two lanes and 49,828 with one (11,200 of
-them registers), so one lane comes nearest the estimate and
-``PRICING_LANES`` is 1. One lane prices a spread every 8 cycles, which the
+The first trial synthesis gave 82,633 cells with two lanes and 50,031 with
+one. After the cycle table lost two cycles in front of the lane, the one-lane
+RTL of commit d25ff02 gave 49,828 cells (11,200 of them registers) in the
+run of ``runs/placement_one_lane.rst``, and the frozen netlist has 49,816
+(sign-off's count, ``runs/signoff.csv``). One lane comes nearest the
+estimate, so ``PRICING_LANES`` is 1. One lane prices a spread every 8 cycles, which the
 specification accepts, and meets the latency of 24 cycles with the cycle
 table above. The routed block has 60,085 instances: 55,825 standard cells
 (about 2,600 of them hold buffers from repair), 4,248 tap cells and the 12 macros, with
