@@ -414,3 +414,88 @@ looked for faults in the job itself (DR-27 to DR-31). A reading of release
        lists them in ``eco/shared1.rerouted``. Sign-off's routing, DRC and
        LVS ran on the result.
      - ``eco/compare_layouts.py`` in each round, ``runs/eco_shared1.rst``
+
+Review of release 1.2
+---------------------
+
+Before the work on the 950 MHz speed grade, one reader with the
+requirements, the plan, the job and the landed ECO scripts, sign-off
+configurations, constraints and run records looked for faults in the job
+(DR-32 to DR-36). A reading of release 1.1 found R-10 and R-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - Scaling the SRAM hold time at SS could put an SRAM input under the
+       floor in the released revisions, and a new shared round would then
+       throw away every speed round derived on round 1. A hold buffer timed
+       only at 1149 and 1111 ps can fail setup at 1052 ps.
+     - serious
+     - The SS hold question was settled first. No SRAM input came near the
+       floor (+58.2 ps at SS), so no shared round was needed and the
+       released rounds rebuilt to their digests.
+     - ``runs/sram_hold_ss.rst``
+   * - DR-33
+     - The ECO stage's resize destroyed every net's wires on the cell, a
+       flop's clock leaf included, and a moved flop changes clock arrivals
+       and scan wires. The stage had no move or fan-out split.
+     - serious
+     - Flops, latches, clock gates and cells on clock nets are neither
+       resized nor moved (a Vt swap keeps wires and is open to flops). The
+       stage gained a move to a named site, a buffer on a group of loads and
+       a resize that leaves clock nets alone. ``shared1`` and ``round1``
+       rebuild to their release 1.1 digests.
+     - ``runs/grade_rounds.rst`` (rounds ``speed4`` and ``speed5``),
+       ``runs/sram_hold_ss.rst``
+   * - DR-34
+     - The flow's extraction reads hold better than sign-off, and the Vt
+       chooser tested one cell at a time, so two swaps on one short path
+       could each pass and together fail.
+     - serious
+     - The chooser reads hold on sign-off's SPEF and adds up the FF
+       speed-ups of all its picks on each hold path near the floor; the
+       sizing trial times hold after every trial. Sign-off's hold after the
+       last round is +10.9 ps.
+     - ``runs/grade_rounds.rst``
+   * - DR-35
+     - The own check counts distinct instances while sign-off's share adds
+       the kinds, so a cell resized and moved counts twice there.
+     - minor
+     - ``eco/touched.py`` prints and judges both counts against the budget,
+       and a resized cell that the legalizer moves is refused unless its
+       list moves it.
+     - ``runs/grade_rounds.rst`` (662 both ways)
+   * - DR-36
+     - With a missed period on the pending list the new configuration is
+       SIGNOFF OPEN, ``--release`` fails on it, and a key under the file's
+       name would cover every variant.
+     - minor
+     - A miss would be keyed to ``seamount-950`` alone and the release run
+       on the two released configurations. The period was met, so no such
+       row exists.
+     - ``runs/release_1_2.rst``
+   * - R-10
+     - The SRAM hold time was kept typical at SS, where a memory's hold time
+       grows with its input latch's delays, so SS hold at the SRAM inputs
+       was read optimistically.
+     - minor
+     - The hold time is scaled by 1.387 at SS (buffer ratio with OCV) on
+       the early ``cell_check`` derate, which the timer applies to the hold
+       check. Sessions with several corners keep the typical time, since
+       FF binds there.
+     - ``runs/sram_hold_ss.rst``, ``make sram-hold``
+   * - R-11
+     - The README and the plan gave three one-lane cell counts (49,816,
+       49,828 and 50,031) without the run of each.
+     - minor
+     - Each figure now names its run: the first trial synthesis, the
+       one-lane RTL's placement run, and sign-off's count of the frozen
+       netlist.
+     - README, the plan's section Size

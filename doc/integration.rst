@@ -9,11 +9,12 @@ connect, time and test it. The ports and their protocols are in
 Revisions
 ---------
 
-Two revisions share one outline, pin placement, power grid, clock tree and
-set of scan chains. Release 1.1 (commit 8d43c73) delivers both, and ``make
-signoff`` on that commit rebuilds both from an empty build folder. Release 1.0 (commit
-80b6dda) is superseded; the section "Changes since release 1.0" below says
-what differs at the chip level.
+Three revisions share one outline, pin placement, power grid, clock tree and
+set of scan chains. Release 1.2 adds the 950 MHz speed grade to the two
+revisions of release 1.1 (commit 8d43c73), whose layouts it keeps, and
+``make signoff`` rebuilds all three from an empty build folder. Release 1.0
+(commit 80b6dda) is superseded; the sections below say what differs at the
+chip level.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +33,37 @@ what differs at the chip level.
      - the base revision's layout after ECO round 1, which swapped six cells
        of the pricing lane from LVT to SLVT
      - ``build/eco/handoff/``
+   * - Speed grade
+     - 1052 ps (950 MHz)
+     - the ECO revision's layout after rounds ``speed1`` to ``speed5``, which
+       swapped 608 cells to SLVT (78 of them flops), resized 7 and shifted 3
+       by a few sites
+     - ``build/eco/handoff_950/``
 
-Round 1 moved no cell and rerouted no net, so the two revisions have the
-same instances, wires, clock arrivals and port timing. Only the delay of six
-cells inside the lane differs.
+Round 1 moved no cell and rerouted no net, so the base and ECO revisions have
+the same instances, wires, clock arrivals and port timing. Only the delay of
+six cells inside the lane differs.
+
+The speed grade
+---------------
+
+The 950 MHz revision keeps the outline, pins, supplies, clock trees, clock
+arrivals (insertion 261.7 ps and skew 28.7 ps at SS, as in the others) and
+scan chains. What differs at the chip level:
+
+- ``clk`` runs at 1052 ps. The port budgets follow the period: ``upd_*``
+  473 ps and ``quote_*`` 421 ps of the mean clock arrival, ``host_*``
+  1000 ps as before, with the same 34.5 ps setup uncertainty.
+- Hold inside the block at FF is +10.9 ps in sign-off, against +12.1 ps in
+  the other two, above the +10 ps floor. Flat chip-level timing has read
+  hold a few picoseconds worse than the block alone, so the chip level
+  should time this revision flat before relying on its views for hold.
+- Inside the block 608 cells are SLVT instead of LVT, 7 cells are larger and
+  3 sit a few sites aside, so the netlist, the GDS, the SPEF and the timing
+  models differ from the 900 MHz revision's. The views are built and read
+  back the same way (``make handoff-950``).
+- Power on the workload rises at the shorter period; the figure is in the
+  README's table of targets.
 
 Changes since release 1.0
 -------------------------
@@ -57,8 +85,8 @@ Changes since release 1.0
 Views
 -----
 
-``make handoff`` writes the views of both revisions, ``make handoff-base``
-and ``make handoff-eco`` one each. Each corner's timing model and SPEF come
+``make handoff`` writes the views of the three revisions, ``make
+handoff-base``, ``make handoff-eco`` and ``make handoff-950`` one each. Each corner's timing model and SPEF come
 from a session that loads that corner alone, because with several corners
 loaded the fast model takes the slow clock-to-output and hides hold misses at
 the chip level.
@@ -158,7 +186,7 @@ Clocks and ports
 ----------------
 
 The core clock reaches the flops and SRAM clock pins at these times after the
-``clk`` pin, the same in both revisions (the flow's clock check on extracted
+``clk`` pin, the same in all three revisions (the flow's clock check on extracted
 wires, over 11,060 flop and SRAM clock pins):
 
 .. list-table::
@@ -212,10 +240,11 @@ registers, so each neighbour gets the rest of the period.
 
 At SS the update inputs have a setup time of up to 316 ps before the edge at
 the ``clk`` pin, and the quote outputs change up to 676 ps after it, the same
-in both revisions. The timing models carry these arcs port by port.
+in the base and ECO revisions. The timing models of each revision, the speed
+grade's included, carry these arcs port by port.
 
-Hold inside the block is met at FF by at least 12.1 ps in both revisions,
-against a floor of 10 ps. A chip-level run that times the block flat, from
+Hold inside the block is met at FF by at least 12.1 ps in the base and ECO
+revisions and by 10.9 ps in the speed grade, against a floor of 10 ps. A chip-level run that times the block flat, from
 its netlist and SPEF under the chip's own clock arrivals and derates, can
 read internal hold a few picoseconds apart from the block's own sign-off.
 The floor covers the differences seen so far, but such a run should still

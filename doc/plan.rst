@@ -762,6 +762,36 @@ and legalized with every other cell locked, and only their nets lose their
 wires before incremental routing. ``eco/compare_layouts.py`` then checks the
 result against its start.
 
+Speed grade
+~~~~~~~~~~~
+
+A third revision runs the same frozen netlist and layout at 950 MHz
+(1052 ps, ``signoff/seamount_950.toml``, ``make signoff-950``). It is the
+900 MHz revision after rounds of its own, under the same rules and the same
+budget counted from the frozen base, of which 180 instances stay unused, so
+its rounds may touch 1,578 more. The setup uncertainty stays 34.5 ps, and
+the port budgets follow the period (``upd_*`` 473 ps, ``quote_*`` 421 ps,
+``host_*`` 1000 ps). The period has its own make variable,
+``GRADE_PERIOD_PS``, because ``CLK_PERIOD_PS`` is part of the frozen
+stages' stamps.
+
+Flops, latches, clock gates and every cell on a clock net are neither
+resized nor moved, so no clock net, clock arrival or scan wire changes. A Vt
+swap keeps the footprint and wires, and is open to flops. The ECO stage
+moves a named cell to a named site, puts a buffer on a named group of one
+net's loads, and resizes a cell without touching clock wires. A resized cell
+that the legalizer would move is refused unless the list moves it too.
+
+The rounds are chosen on sign-off's own SPEF, because the flow's extraction
+reads setup about 10 ps worse than sign-off here. ``eco/choose_speed.py``
+swaps LVT cells to SLVT, weighing each by the failing endpoints it serves
+over their 20 worst paths, and adds up the FF speed-ups of all its picks on
+every hold path near the +10 ps floor. ``eco/size_trial.tcl`` then tries
+larger drives and swaps one at a time, timing setup and hold after each, and
+grows a cell in place or shifts up to three row neighbors to make room. The
+starting point and the rounds are in ``runs/grade_start.rst`` and
+``runs/grade_rounds.rst``.
+
 Floorplan
 ---------
 

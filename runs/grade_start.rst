@@ -36,17 +36,17 @@ Sign-off failed only its setup item::
      - -46.0 ps
      - -8,858 ps
      - 460
-     - +10.9 ps
+     - +12.1 ps
    * - Flow's timer and extraction
      - -52.9 ps
      - -13,146 ps
      - 561
      - +11.7 ps
 
-On the same SPEF the flow's timer reads setup 2.6 ps worse than sign-off, so
-the rounds were chosen on sign-off's SPEF and judged by sign-off's own runs.
-Hold on sign-off's SPEF reads 1.2 ps worse in the flow's timer too, which the
-chooser takes as it is.
+On the same SPEF the flow's timer reads setup 2.6 ps worse than sign-off and
+hold the same, while the flow's own extraction reads setup 9.5 ps worse. The
+rounds were therefore chosen on sign-off's SPEF and judged by sign-off's own
+runs.
 
 By class
 --------

@@ -99,6 +99,23 @@ sign-off command's own checks are not in this list.
        hand-made inputs exit 1; ``shared1`` without the list fails on
        ``_022506_`` and ``net2215``, and round 1 with it fails with "listed
        as rerouted but did not change"
+   * - Touched budget counted both ways (``eco/touched.py``, in ``make
+       eco-950``)
+     - The speed grade's union of rounds (662 instances) against a budget
+       of 600
+     - Exit 1, failing on both counts: "662 distinct instances, above the
+       budget of 600" and "662 kinds added up, above the budget of 600"
+   * - Resize that no longer fits (``eco/apply.tcl``)
+     - A first version of round ``speed4`` that grew two cells where the
+       legalizer had to move them
+     - The round stops: "remap6282 no longer fits its site after resizing,
+       and the list does not move it", then the same for ``_076051_`` with
+       both locations
+   * - ECO layout comparison on a clock net
+     - A first version of round ``speed5`` whose neighbor shift made the
+       router move a via stack of ``clknet_0__012215_``
+     - Exit 1: "clock net clknet_0__012215_ changed" (`Speed-grade rounds
+       <grade_rounds.rst>`_)
    * - One-lane proofs (``make proofs-self-test``)
      - The ask-queue mutation applied to the bid queue, where it matters,
        and the reciprocal register loaded from the raw table output

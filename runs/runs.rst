@@ -164,6 +164,30 @@ Runs
      - as the scan reorder, 78 nets rerouted in ``shared1``
      - 0 beyond stock rules in both
      - core 32,841 um2, 55.4% utilization in both; 38 and 44 instances touched
+   * - `SRAM hold at SS <sram_hold_ss.rst>`_
+     - hold at the SRAM inputs of both released layouts with the SS hold factor
+     - not run
+     - not run
+     - SRAM inputs +58.16 ps at SS (was +77.51), +13.90 ps at FF
+     - not run
+     - not run
+     - released rounds rebuilt to their digests
+   * - `Speed grade starting point <grade_start.rst>`_
+     - sign-off's timing of the 900 MHz revision at 1052 ps
+     - -43.4 ps at 1052 ps (435 endpoints), sign-off
+     - -8,329 ps
+     - +12.1 ps at FF (sign-off)
+     - not run
+     - not run
+     - 2,104 cells on failing paths
+   * - `Speed-grade rounds <grade_rounds.rst>`_
+     - ``speed1`` to ``speed5`` through the ECO stage, then sign-off's timing
+     - +1.47 ps at 1052 ps, sign-off
+     - 0 ps
+     - +10.87 ps at FF (sign-off)
+     - 0 router violations; no untouched net rerouted in the kept rounds
+     - not run
+     - 662 instances touched, 13.8% SLVT, 55.4% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

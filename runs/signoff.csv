@@ -19,6 +19,26 @@ seamount,setup_slack_ns,0.03916
 seamount,synth_cells,49816
 seamount,timed_endpoints,47404
 seamount,wire_length_um,467674
+seamount-950,bench_pricing_lanes,1
+seamount-950,bench_quote_latency_cycles,24
+seamount-950,bench_spread_cycles,8
+seamount-950,bench_spread_cycles_snapshots,8
+seamount-950,bench_spread_cycles_updates,12.868
+seamount-950,cell_area_um2,9137.93
+seamount-950,core_area_um2,32840.7
+seamount-950,die_area_um2,34470.4
+seamount-950,eco_touched_pct,1.10177
+seamount-950,excepted_endpoints,560
+seamount-950,exceptions,8
+seamount-950,hold_slack_ns,0.010865
+seamount-950,lane_cycles_per_spread,8
+seamount-950,max_delays_ns,1
+seamount-950,period_ns,1.052
+seamount-950,power_mw,64.7454
+seamount-950,setup_slack_ns,0.001469
+seamount-950,synth_cells,49816
+seamount-950,timed_endpoints,47404
+seamount-950,wire_length_um,467677
 seamount-eco,bench_pricing_lanes,1
 seamount-eco,bench_quote_latency_cycles,24
 seamount-eco,bench_spread_cycles,8
