@@ -309,3 +309,14 @@ model left them as they were. The new buffers behind ``host_req_spread[5:0]``
 lower the hold times that the FF model asks there by about 11 ps (for
 ``host_req_spread[1]`` from 7.25 to -3.49 ps at the smallest slews), but hold
 arcs are among those not compared.
+
+Release 1.2
+-----------
+
+``make handoff-950`` wrote the speed grade's views from round ``speed5`` at
+1052 ps, with the SLVT flop libraries read beside the LVT ones, since 78 of
+its flops are SLVT. They read back with 422 pins in every view and 1,308
+arcs compared, ``PASS 0 misses``, the worst arc 0.80 ps from the block
+(``quote_valid``, clock-to-output, rising). The rounds changed no cell on a
+port path, so the port arcs equal the 900 MHz revision's; the models differ
+inside, in the cells that the rounds swapped or resized.

@@ -188,6 +188,14 @@ Runs
      - 0 router violations; no untouched net rerouted in the kept rounds
      - not run
      - 662 instances touched, 13.8% SLVT, 55.4% utilization
+   * - `Release 1.2 <release_1_2.rst>`_, 555163a
+     - one ``make signoff`` from an empty build, then ``--release`` on the three configurations, SIGNOFF PASS in all six runs
+     - +39.2 ps at 1149 ps, +15.6 ps at 1111 ps, +1.5 ps at 1052 ps, sign-off
+     - 0 ps
+     - +12.1, +12.1 and +10.9 ps at FF (sign-off)
+     - kept rounds reroute only touched cells' nets, beside ``shared1``'s 2 listed nets
+     - 0 beyond stock rules in all three
+     - core 32,841 um2, 55.4% utilization; 38, 44 and 662 instances touched
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
@@ -196,6 +204,6 @@ return their pattern.
 
 The own checks and the broken inputs that showed each of them failing are
 listed in `Own checks seen to fail <own_checks.rst>`_. The hand-off views of
-both revisions and their read-back are recorded in `Hand-off views
+the three revisions and their read-back are recorded in `Hand-off views
 <handoff_views.rst>`_, and the one-lane proofs of the two surviving control
 mutants in `Two surviving control mutants <mutants_one_lane.rst>`_.
