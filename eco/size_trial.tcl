@@ -254,7 +254,6 @@ if {[info exists ::env(ECO_EXCLUDE)]} {
 }
 
 set chosen {}
-set rounds 0
 while {[llength $ends] > 0 && [llength $chosen] < $most} {
     set base [shortfall $ends]
     set base_worst [worst_slack -max -corner slow]
