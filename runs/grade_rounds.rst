@@ -121,8 +121,10 @@ untouched nets; none of them was kept.
 Result
 ------
 
-Sign-off's timing of ``speed5`` at 1052 ps (``--only timing``, then the
-whole run below)::
+Sign-off's timing of ``speed5`` at 1052 ps, the same in the ``--only
+timing`` run and in the whole run with ``--record`` at commit e84b3b5,
+which ended ``SIGNOFF PASS seamount-950: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``::
 
     PASS  slack        36 of 36 items passed
     figures: period_ns=1.052 setup_slack_ns=0.001469 hold_slack_ns=0.010865

@@ -154,4 +154,5 @@ README's table: the record check passed in each (22 items).
 
 What was not run: the clone's run used this session's environment rather
 than an emptied one, and no second clean run of a later commit was made.
-Commits after 555163a change only records and documents.
+Commits after 555163a change records and documents, and drop an unused
+variable from the sizing trial, which no round is rebuilt with.
