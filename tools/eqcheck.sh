@@ -33,7 +33,7 @@ mapfile -t sources < <(grep -v -E '^[[:space:]]*(#|//|$)' "$file_list")
 
 # reference from the RTL, and a copy of the netlist, both without the scan outputs
 # that the layout stitches and the RTL ties low
-"$synth" ref --top seamount "${lib_flags[@]}" --remove-port scan_out \
+"$synth" ref --top seamount -D "SEAMOUNT_PRICING_LANES=${PRICING_LANES:-1}" "${lib_flags[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 python3 tools/drop_outputs.py "$netlist" seamount "$work/in/net.v" scan_out
 cp -r "$stages" "$work/in/stages"

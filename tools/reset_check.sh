@@ -4,7 +4,7 @@
 #        tools/reset_check.sh self-test  the same check on a copy whose quote_out's output_valid has lost its reset; must fail
 set -u
 cd "$(dirname "$0")/.."
-out=build/reset_check
+out=${RESET_CHECK_DIR:-build/reset_check}
 mkdir -p "$out"
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 files=$(grep -v -E '^[[:space:]]*(#|//|$)' rtl/files.f)
@@ -23,7 +23,7 @@ else
 fi
 
 # shellcheck disable=SC2086
-poppy sim --threads 2 $files $(cat rtl/models.f) "$kit/verilog/fakeram_256x64.v" \
+poppy sim --threads 2 -D "SEAMOUNT_PRICING_LANES=${PRICING_LANES:-1}" $files $(cat rtl/models.f) "$kit/verilog/fakeram_256x64.v" \
   tests/reset/reset_x_tb.sv --top reset_x_tb --seed 1 > "$log" 2>&1
 code=$?
 passed=0

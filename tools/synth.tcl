@@ -60,7 +60,8 @@ foreach line [split [read $list_file] \n] {
     lappend sources $line
 }
 close $list_file
-read_rtl -top seamount {*}$sources
+# lane count of the build, 1 for the block and 2 for the derivative
+read_rtl -top seamount -define SEAMOUNT_PRICING_LANES=[setting PRICING_LANES 1] {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -2,7 +2,9 @@
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS ?= 4
-export PLATFORM_DIR
+# lane count: 1 for the block, 2 for the derivative seamount2; every tool below reads it
+PRICING_LANES ?= 1
+export PLATFORM_DIR PRICING_LANES
 
 # slow-corner libraries: LVT flops and clock gates, LVT and SLVT logic, then the SRAMs
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -16,7 +18,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_THREADS ?= $(THREADS)
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 # $(call synth_run,OUT_DIR): the log keeps everything, and the summary of cells and slack is shown
-synth_run = SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES=rtl/files.f \
+synth_run = SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES=rtl/files.f PRICING_LANES=$(PRICING_LANES) \
 	SYNTH_SDC=constraints/seamount_func.sdc CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
 	grep -h -E 'ERROR|Warning|FLOW-04[0-2]' $(1)/synth.log | head -40
@@ -36,7 +38,7 @@ EQUIV = eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_SCRIPTS = tools/eqcheck.sh tools/drop_outputs.py
 # $(call equiv_run,NETLIST,STAGES_DIR,WORK_DIR)
-equiv_run = EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+equiv_run = EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) PRICING_LANES=$(PRICING_LANES) \
 	bash tools/eqcheck.sh $(1) $(2) $(3)
 
 .PHONY: tools-check
