@@ -16,17 +16,30 @@ export CLK_PERIOD_PS
 #   FLOW_CHECK_TARGET    the floorplan and scan check of the placed design
 #   FLOW_SIGNOFF_INPUTS  the files that a full sign-off run reads
 #   FLOW_BUILD_DIRS      its build folders, for clean
+# DESIGN=seamount2 builds the two-lane derivative in a folder of its own, with the settings of
+# flow/seamount2.mk; the ECO rounds and their revisions are the block's alone.
+DESIGN ?= seamount
+BUILD_DIR ?= build
+ifeq ($(DESIGN),seamount2)
+include flow/seamount2.mk
+else ifneq ($(DESIGN),seamount)
+$(error DESIGN is seamount or seamount2, not $(DESIGN))
+endif
+SYNTH_OUT = $(BUILD_DIR)/synth
+
 include tools/tools.mk
 -include flow/flow.mk
+ifeq ($(DESIGN),seamount)
 -include eco/eco.mk
+endif
 
 RTL_FILES := $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/files.f)
 # the SRAM corner model is read by sign-off, the ECO rounds and the views, not by synthesis
 SDC_FILES := constraints/seamount_common.sdc constraints/seamount_func.sdc constraints/seamount_shift.sdc
-SIGNOFF_CONFIG = signoff/seamount.toml
+SIGNOFF_CONFIG ?= signoff/seamount.toml
 
 # The netlist that equivalence proves: the last one of the CI flow, else the synthesized one.
-EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),build/synth/seamount.v)
+EQ_NETLIST ?= $(if $(FLOW_CI_NETLIST),$(FLOW_CI_NETLIST),$(SYNTH_OUT)/seamount.v)
 EARLY_LAYOUT ?= $(FLOW_CI_DEF)
 
 .PHONY: synth equivalence bench scan-check cells-check signoff ci clean FORCE
@@ -40,36 +53,36 @@ content_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
 copy_if_changed = if ! cmp -s $(1) $(2); then cp $(1) $(2); fi
 
 # synthesis
-synth: build/synth/seamount.v build/synth/cell_counts.txt build/synth/units.txt
+synth: $(SYNTH_OUT)/seamount.v $(SYNTH_OUT)/cell_counts.txt $(SYNTH_OUT)/units.txt
 
-build/synth/inputs.sha256: FORCE
-	@$(call content_stamp,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(CLK_PERIOD_PS))
+$(SYNTH_OUT)/inputs.sha256: FORCE
+	@$(call content_stamp,rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(CLK_PERIOD_PS) $(PRICING_LANES))
 
-build/synth/run/seamount.v: build/synth/inputs.sha256
-	rm -rf build/synth/run && mkdir -p build/synth/run
-	$(call synth_run,build/synth/run)
+$(SYNTH_OUT)/run/seamount.v: $(SYNTH_OUT)/inputs.sha256
+	rm -rf $(SYNTH_OUT)/run && mkdir -p $(SYNTH_OUT)/run
+	$(call synth_run,$(SYNTH_OUT)/run)
 
 # A netlist equal to the last one keeps its date, so the layout does not rerun.
-build/synth/seamount.v: build/synth/run/seamount.v
+$(SYNTH_OUT)/seamount.v: $(SYNTH_OUT)/run/seamount.v
 	$(call copy_if_changed,$<,$@)
 
-build/synth/cell_counts.txt: build/synth/seamount.v flow/cell_counts.py
+$(SYNTH_OUT)/cell_counts.txt: $(SYNTH_OUT)/seamount.v flow/cell_counts.py
 	@python3 flow/cell_counts.py $< $(addprefix --lib ,$(SLOW_LIBS)) > $@
 	@cat $@
 
-build/synth/units.txt: build/synth/run/seamount.v tools/synth_units.py
-	@python3 tools/synth_units.py build/synth/run/endpoints.rpt build/synth/run/endpoints_eco.rpt > $@
+$(SYNTH_OUT)/units.txt: $(SYNTH_OUT)/run/seamount.v tools/synth_units.py
+	@python3 tools/synth_units.py $(SYNTH_OUT)/run/endpoints.rpt $(SYNTH_OUT)/run/endpoints_eco.rpt > $@
 	@head -25 $@
 
 # equivalence of the last netlist of the CI flow with the RTL
-equivalence: build/eq/pass
+equivalence: $(BUILD_DIR)/eq/pass
 
-build/eq/inputs.sha256: FORCE
+$(BUILD_DIR)/eq/inputs.sha256: FORCE
 	@$(call content_stamp,$(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
-build/eq/pass: build/eq/inputs.sha256 build/synth/seamount.v $(EQ_NETLIST)
+$(BUILD_DIR)/eq/pass: $(BUILD_DIR)/eq/inputs.sha256 $(SYNTH_OUT)/seamount.v $(EQ_NETLIST)
 	rm -f $@
-	$(call equiv_run,$(EQ_NETLIST),build/synth/run/stages,build/eq)
+	$(call equiv_run,$(EQ_NETLIST),$(SYNTH_OUT)/run/stages,$(BUILD_DIR)/eq)
 	touch $@
 
 # Proofs with one pricing lane, outside CI: the tasks of formal/one_lane.sby that must pass, and
@@ -104,7 +117,7 @@ bench:
 # The netlist is not rebuilt here: the CI flow writes it.
 SCAN_NETLIST ?= $(FLOW_DIR)/3_scan_stitch.v
 SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
-SCAN_OUT ?= build/scan
+SCAN_OUT ?= $(BUILD_DIR)/scan
 SCAN_ARGS = $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_OUT)
 
 scan-check:
@@ -116,7 +129,7 @@ cells-check: $(BASE_FINAL_DEF)
 
 # four-state reset simulation of the RTL
 reset-check:
-	bash tools/reset_check.sh
+	RESET_CHECK_DIR=$(BUILD_DIR)/reset_check bash tools/reset_check.sh
 
 # Sign-off of the three revisions, each with the project's own checks beside it: scan shift of the
 # routed netlist, clock insertion and skew on the routed wires, SLVT share and utilization, the
@@ -183,8 +196,48 @@ signoff-run-950: $(FLOW_SIGNOFF_INPUTS) $(GRADE_FINAL_DEF) $(GRADE_FINAL_GDS)
 	signoff run $(SIGNOFF_950_CONFIG) $(SIGNOFF_DIRS) -D grade_def=$(GRADE_FINAL_DEF) -D grade_gds=$(GRADE_FINAL_GDS) \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The two-lane derivative: make seamount2-TARGET runs TARGET in its build, and make signoff-seamount2
+# runs its whole sign-off alone and then its own checks (memory: its runs are the largest).
+.PHONY: signoff-seamount2
+signoff-seamount2:
+	@$(MAKE) --no-print-directory DESIGN=seamount2 signoff-derivative
+
+seamount2-%:
+	@$(MAKE) --no-print-directory DESIGN=seamount2 $*
+
+ifeq ($(DESIGN),seamount2)
+DERIVATIVE_HANDOFF_DIR = $(BUILD_DIR)/handoff
+CORNER_LIBS_slow = $(FLOW_LIBS)
+CORNER_LIBS_fast = $(FLOW_FAST_LIBS)
+CORNER_LIBS_typical = $(subst _FF_,_TT_,$(FLOW_FAST_LIBS))
+SIGNOFF_CORNER_slow = SS
+SIGNOFF_CORNER_fast = FF
+SIGNOFF_CORNER_typical = TT
+$(eval $(call handoff_views,seamount2,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(DERIVATIVE_HANDOFF_DIR)))
+DERIVATIVE_STEPS = signoff-run-derivative reset-check handoff-seamount2 scan-check-derivative cells-check-derivative \
+	route-clock-check-derivative
+.PHONY: signoff-derivative signoff-run-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative
+
+signoff-derivative:
+	@failed=0; \
+	for step in $(DERIVATIVE_STEPS); do $(MAKE) --no-print-directory DESIGN=seamount2 $$step || failed=1; done; \
+	test $$failed -eq 0
+
+signoff-run-derivative: $(FLOW_SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+scan-check-derivative: $(DERIVATIVE_HANDOFF_DIR)/seamount.v
+	bash tools/scan_check.sh $< $(FLOW_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_routed
+
+cells-check-derivative: $(FLOW_DIR)/7_route.def
+	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
+
+route-clock-check-derivative: $(FLOW_DIR)/route_clock_check.txt
+endif
+
 # CI: each step is timed and all are run, and the target fails if any step failed
-CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
+CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan \
+	ci-seamount2-signoff ci-seamount2-flow ci-seamount2-equivalence ci-seamount2-early ci-seamount2-floorplan
 
 # A dry run (make -n ci) lists each step's commands and runs none of them.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -198,13 +251,14 @@ else
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-14s %s %5d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a build/ci/steps.txt; \
+	    printf '%-24s %s %5d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a build/ci/steps.txt; \
 	done; \
 	echo; cat build/ci/steps.txt; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endif
 
-.PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan \
+	ci-seamount2-signoff ci-seamount2-flow ci-seamount2-equivalence ci-seamount2-early ci-seamount2-floorplan
 
 # reference model self-checks, and the committed cases equal to what the generator writes
 ci-model:
@@ -216,7 +270,7 @@ ci-reset:
 	bash tools/reset_check.sh self-test
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD_DIR)/ci/signoff
 
 ci-flow:
 	$(if $(FLOW_CI_TARGET),$(MAKE) --no-print-directory $(FLOW_CI_TARGET),@echo "flow/flow.mk names no CI target"; exit 1)
@@ -229,13 +283,18 @@ ci-scan:
 ci-equivalence: equivalence
 
 ci-early:
-	$(if $(EARLY_LAYOUT),signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) -j $(THREADS) --out build/ci/early,@echo "flow/flow.mk names no placed DEF"; exit 1)
+	$(if $(EARLY_LAYOUT),signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) -j $(THREADS) --out $(BUILD_DIR)/ci/early,@echo "flow/flow.mk names no placed DEF"; exit 1)
 
 ci-floorplan:
 	$(if $(FLOW_CHECK_TARGET),$(MAKE) --no-print-directory $(FLOW_CHECK_TARGET),@echo "flow/flow.mk names no floorplan check"; exit 1)
 
+# the derivative's sign-off of its sources with two lanes, its flow through global placement and
+# the floorplan check, the equivalence of that netlist and its early sign-off
+ci-seamount2-signoff ci-seamount2-flow ci-seamount2-equivalence ci-seamount2-early ci-seamount2-floorplan: ci-seamount2-%:
+	@$(MAKE) --no-print-directory DESIGN=seamount2 ci-$*
+
 clean:
-	rm -rf build/synth build/eq build/ci build/signoff $(FLOW_BUILD_DIRS) $(ECO_DIR)
+	rm -rf $(SYNTH_OUT) $(BUILD_DIR)/eq build/ci build/signoff $(FLOW_BUILD_DIRS) $(ECO_DIR)
 
 FORCE:
 

@@ -1,7 +1,7 @@
 # Layout stages from the floorplan through routing and the GDS, included after tools/tools.mk
 
-FLOW_NETLIST ?= build/synth/seamount.v
-FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_OUT)/seamount.v
+FLOW_DIR ?= $(BUILD_DIR)/flow
 FLOW_SDC ?= constraints/seamount_func.sdc
 FLOW_UTILIZATION ?= 0.53
 FLOW_ASPECT ?= 1.6
@@ -26,8 +26,8 @@ FLOW_LIBS = $(SLOW_LIBS)
 FLOW_FAST_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
 	$(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))))) \
 	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
-FLOW_CORNERS = flow/corners.tcl flow/rc.tcl $(FLOW_SDC) constraints/seamount_common.sdc
-FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(FLOW_SDC) constraints/seamount_common.sdc
+FLOW_CORNERS = flow/corners.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) constraints/seamount_common.sdc
+FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) constraints/seamount_common.sdc
 
 # names for the root Makefile
 FLOW_CI_TARGET = flow-ci
@@ -37,7 +37,7 @@ FLOW_CHECK_TARGET = flow-check
 FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/7_route.def $(FLOW_DIR)/seamount.gds
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
-export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS \
+export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS FLOW_LANE_FENCES \
 	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
@@ -52,7 +52,7 @@ picture_stage = mkdir -p $(FLOW_DIR)/logs && FLOW_IN=$(2) FLOW_OUT=$(3) QT_QPA_P
 	openroad -no_init -no_splash -exit -threads $(THREADS) $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(3)))_picture.log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/logs/$(notdir $(basename $(3)))_picture.log; exit 1; }
 
-.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities clock-tree clock-tree-check groute route gds
+.PHONY: flow floorplan place flow-ci flow-check flow-picture flow-densities flow-paths flow-lanes clock-tree clock-tree-check groute route gds
 
 flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png $(FLOW_DIR)/region_density.txt $(FLOW_DIR)/placed_check.txt
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -74,8 +74,16 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl f
 		flow/scan_swap.tcl $(FLOW_COMMON)
 	$(call flow_stage,flow/floorplan.tcl,,$@)
 
+# lane fences for global placement, where a settings file asks for them (the derivative's)
+FLOW_LANE_FENCES ?=
+FLOW_LANE_FENCE_ARGS ?=
+$(FLOW_DIR)/lane_fences.tcl: $(FLOW_NETLIST) $(FLOW_DIR)/floorplan_plan.tcl flow/lane_fences.py flow/lane_map.py flow/floorplan.py flow/lefdef.py
+	python3 flow/lane_fences.py $(FLOW_NETLIST) --plan $(FLOW_DIR)/floorplan_plan.json $(addprefix --lef ,$(FLOW_LEFS)) \
+	    $(FLOW_LANE_FENCE_ARGS) --tcl $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # global placement, then the scan chains by location
-$(FLOW_DIR)/2_global_place.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/place.settings
+$(FLOW_DIR)/2_global_place.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/place.settings $(FLOW_LANE_FENCES) flow/lane_fences.tcl
 	$(call flow_stage,flow/global_place.tcl,$<,$@)
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -98,6 +106,18 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/7_route.def flow/picture.tcl
 	$(call picture_stage,flow/picture.tcl,$<,$@)
 	test -s $@
+
+# worst setup paths of the placed design, with the span of their cells
+flow-paths: $(FLOW_DIR)/reports/placed_paths.txt
+$(FLOW_DIR)/reports/placed_paths.txt: $(FLOW_DIR)/4_detail_place.odb flow/worst_paths.tcl $(FLOW_COMMON)
+	$(call flow_stage,flow/worst_paths.tcl,$<,$@)
+	head -45 $@
+
+# where each lane's cells landed after the first placement, logic counted with its register
+flow-lanes: $(FLOW_DIR)/lane_map.txt
+$(FLOW_DIR)/lane_map.txt: $(FLOW_DIR)/3_scan_stitch.def $(FLOW_DIR)/floorplan_plan.tcl flow/lane_map.py flow/lefdef.py
+	python3 flow/lane_map.py $< --netlist $(FLOW_DIR)/3_scan_stitch.v --plan $(FLOW_DIR)/floorplan_plan.json \
+	    $(addprefix --lef ,$(FLOW_LEFS)) | tee $@
 
 # region densities after the first placement
 flow-densities: $(FLOW_DIR)/region_density.txt

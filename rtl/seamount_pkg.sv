@@ -1,8 +1,14 @@
 // Shared sizes and codes of the implied pricer
+
+// lane count of the build; the two-lane derivative sets it to 2
+`ifndef SEAMOUNT_PRICING_LANES
+`define SEAMOUNT_PRICING_LANES 1
+`endif
+
 package seamount_pkg;
 
   // pricing lanes: 2 price both sides at once, 1 prices bid then ask
-  parameter int PRICING_LANES = 1;
+  parameter int PRICING_LANES = `SEAMOUNT_PRICING_LANES;
 
   // update stream beat types
   localparam logic [3:0] BEAT_BOOK_UPDATE = 4'd1;

@@ -1,6 +1,7 @@
 # Sign-off of seamount, flat in ASAP7: the 870 MHz base revision, the frozen base layout after
 # the ECO rounds that both revisions share (eco/)
 include = ["signoff/seamount.limits.toml", "signoff/seamount_design.toml"]
+design = "design.json"
 
 # where make leaves the synthesized netlist, the frozen base layout and the last shared ECO round
 [vars]

@@ -1,14 +1,15 @@
 # Sign-off of seamount, flat in ASAP7: the 950 MHz speed grade, made by timing ECO rounds on top
 # of the 900 MHz revision (eco/), held to the same limits as the base
 include = ["signoff/seamount.limits.toml", "signoff/seamount_design.toml"]
+design = "design.json"
 name = "seamount-950"
 
 # where make leaves the synthesized netlist, the base layout and the speed grade's last round
 [vars]
 synth_dir = "build/synth"
 flow_dir = "build/flow"
-grade_def = "build/eco/round1/eco.def"
-grade_gds = "build/eco/round1/seamount.gds"
+grade_def = "build/eco/speed5/eco.def"
+grade_gds = "build/eco/speed5/seamount.gds"
 
 [files]
 synth = "$synth_dir/seamount.v"

@@ -1,5 +1,5 @@
-# What both revisions share: the design, its macros, scan, crossings and unread ports
-design = "design.json"
+# What every configuration shares: the macros, scan, crossings and unread ports. Each
+# configuration names its own design description, since the derivative's sets the lane count.
 
 # SRAM macros; the kit ships empty stubs for the two fakeram7 memories
 [[macro]]

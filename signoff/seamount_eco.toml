@@ -1,6 +1,7 @@
 # Sign-off of seamount, flat in ASAP7: the 900 MHz revision, made by timing ECO rounds on the
 # routed base layout (eco/), the shared rounds first, held to the same limits as the base
 include = ["signoff/seamount.limits.toml", "signoff/seamount_design.toml"]
+design = "design.json"
 name = "seamount-eco"
 
 # where make leaves the synthesized netlist, the base layout and the last ECO round
