@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] rc.tcl]
 switch $::env(FLOW_CHECK_WIRES) {
     placement {estimate_parasitics -placement}
     global_routes {estimate_parasitics -global_routing}
-    extracted {extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
+    extracted {extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)}
     default {error "unknown wires $::env(FLOW_CHECK_WIRES)"}
 }
 

@@ -22,7 +22,7 @@ write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)
 proc timing_summary {label} {
     puts "$label: setup [format %.1f [worst_slack -max]] ps, tns [format %.0f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, tns [format %.0f [total_negative_slack -min]] ps"
 }

@@ -15,6 +15,8 @@ FLOW_HOLD_MARGIN ?= 10
 FLOW_GR_ADJUST_M2 ?= 0.5
 FLOW_GR_ADJUST_M3 ?= 0.3
 FLOW_GR_ADJUST_UPPER ?= 0.2
+# extraction rules of the routed timing and the clock check
+FLOW_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -38,7 +40,7 @@ FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/7_route.def $(FLOW_DIR)/seamount.gds
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
 export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS FLOW_LANE_FENCES \
-	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER
+	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER FLOW_RCX_RULES
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
 flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
@@ -172,7 +174,7 @@ $(FLOW_DIR)/clock_tree_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
-$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl
+$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl $(FLOW_RCX_RULES)
 	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=extracted FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
 
 $(FLOW_DIR)/groute_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/6_groute_clock_$(corner).txt) flow/check_clock_tree.py
@@ -194,10 +196,16 @@ $(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLO
 
 # detailed routing and fill
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt $(FLOW_DIR)/routed.png
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS) $(FLOW_RCX_RULES)
 	$(call flow_stage,flow/detail_route.tcl,$<,$@)
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
 	test -s $@
+
+# extraction rules with each metal's capacitance scaled, where a settings file gives the factors
+FLOW_RCX_SCALE ?=
+$(FLOW_DIR)/rcx_scaled.rules: $(PLATFORM_DIR)/rcx_patterns.rules flow/rc_rules.py flow/rc_compare.py
+	mkdir -p $(@D)
+	python3 flow/rc_rules.py $< --scale $(FLOW_RCX_SCALE) -o $@
 
 # routing demand after global routing, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_picture.tcl

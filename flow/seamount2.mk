@@ -17,3 +17,8 @@ FLOW_SDC_SOURCES = constraints/seamount_func.sdc constraints/seamount_sram.sdc
 
 # each lane fenced to its half of the die in global placement only
 FLOW_LANE_FENCES = $(FLOW_DIR)/lane_fences.tcl
+
+# The routed timing and the clock check extract with each metal's capacitance scaled to what
+# sign-off reads (runs/rc_compare.rst); the kit's rules read M2 and M3 pessimistically.
+FLOW_RCX_RULES = $(FLOW_DIR)/rcx_scaled.rules
+FLOW_RCX_SCALE = M2=0.860 M3=0.920 M4=0.946 M5=0.923 M6=1.028 M7=1.062
