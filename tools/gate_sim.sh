@@ -1,0 +1,80 @@
+#!/bin/sh
+# Four-state gate-level runs of the locked bench on a netlist of the derivative, in Poppy with the
+# kit's cell models and no delays, from X and from a random two-state start.
+# Usage: tools/gate_sim.sh NETLIST OUT_DIR                 the runs below, each must end BENCH PASS
+#        tools/gate_sim.sh self-test NETLIST OUT_DIR       the same on a copy whose ask lane is tied
+#                                                           to the bid side; must fail
+set -u
+cd "$(dirname "$0")/.."
+self_test=0
+if [ "${1:-}" = "self-test" ]; then
+  self_test=1
+  shift
+fi
+netlist=${1:?usage: tools/gate_sim.sh [self-test] NETLIST OUT_DIR}
+out=${2:?usage: tools/gate_sim.sh [self-test] NETLIST OUT_DIR}
+kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+lanes=${PRICING_LANES:-2}
+[ -s "$netlist" ] || { echo "gate sim: no netlist $netlist"; exit 1; }
+mkdir -p "$out/cells"
+
+# the kit's cell models, renamed to both threshold flavours, without the cells that rtl/models.f models
+own_cells=$(sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z0-9_]*\).*/\1/p' $(cat rtl/models.f) | tr '\n' ' ')
+for flavour in L SL; do
+  keep_primitives=0
+  [ "$flavour" = L ] && keep_primitives=1
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit"/verilog/stdcell/asap7sc7p5t_*.v |
+    awk -v own="$own_cells" -v keep_primitives=$keep_primitives '
+      BEGIN { split(own, names, " "); for (i in names) skip_module[names[i]] = 1 }
+      /^primitive/ && !keep_primitives { dropping = 1 }
+      /^module/ { name = $2; sub(/\(.*/, "", name); if (name in skip_module) dropping = 1 }
+      !dropping { print }
+      /^endprimitive|^endmodule/ { dropping = 0 }
+    ' > "$out/cells/cells_$flavour.v"
+done
+
+# The ask lane's side registers take a tie-high cell; tied low, that lane prices the bid side.
+if [ $self_test -eq 1 ]; then
+  mkdir -p "$out/self_test"
+  sed 's/TIEHIx1_ASAP7_75t_L \(.*\) (/TIELOx1_ASAP7_75t_L \1 (/; s/\.H(\(_[0-9]*_\))/.L(\1)/' "$netlist" > "$out/self_test/broken.v"
+  if cmp -s "$netlist" "$out/self_test/broken.v"; then
+    echo "gate sim self-test: no tie-high cell found, nothing to break"
+    exit 1
+  fi
+  netlist=$out/self_test/broken.v
+  out=$out/self_test
+fi
+
+# the runs that sign-off's gate-level simulation failed, each from X and from a random start
+failed=0
+for run in "+test=cases" "+test=random +seed=1" "+test=random +seed=2" "+test=conflicts"; do
+  for start in x random; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/=/_/g').$start
+    starting=""
+    [ "$start" = random ] && starting="--two-state=random:1 --two-state-module seamount"
+    # shellcheck disable=SC2086
+    poppy sim --threads 2 --timescale 1ns/1ps -nospecify -D SEAMOUNT_PRICING_LANES=$lanes $starting \
+      "$out/cells/cells_L.v" "$out/cells/cells_SL.v" $(cat rtl/models.f) tb/models/fakeram_256x64.v \
+      rtl/seamount_pkg.sv "$netlist" tb/seamount_tb_if.sv tb/seamount_tb_pkg.sv tb/seamount_tb_tests.sv \
+      tb/seamount_tb.sv --top seamount_tb --seed 1 $run +period_ns=1.149 > "$out/$name.log" 2>&1
+    code=$?
+    if [ $code -eq 0 ] && [ "$(tail -n 1 "$out/$name.log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
+      printf '%-28s pass\n' "$name"
+    else
+      printf '%-28s FAIL  (%s)\n' "$name" "$out/$name.log"
+      grep -m 2 '^ERROR' "$out/$name.log"
+      failed=$((failed + 1))
+    fi
+  done
+done
+
+if [ $self_test -eq 1 ]; then
+  if [ $failed -eq 0 ]; then
+    echo "gate sim self-test: the broken copy passed every run, so the check cannot fail"
+    exit 1
+  fi
+  echo "gate sim self-test: the broken copy fails $failed runs, as it must"
+  exit 0
+fi
+echo "gate sim: $failed runs failed"
+[ $failed -eq 0 ]
