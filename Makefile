@@ -215,8 +215,9 @@ SIGNOFF_CORNER_fast = FF
 SIGNOFF_CORNER_typical = TT
 $(eval $(call handoff_views,seamount2,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(DERIVATIVE_HANDOFF_DIR)))
 DERIVATIVE_STEPS = signoff-run-derivative reset-check handoff-seamount2 scan-check-derivative cells-check-derivative \
-	route-clock-check-derivative
-.PHONY: signoff-derivative signoff-run-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative
+	route-clock-check-derivative gate-sim-derivative
+.PHONY: signoff-derivative signoff-run-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative \
+	gate-sim-derivative
 
 signoff-derivative:
 	@failed=0; \
@@ -233,6 +234,14 @@ cells-check-derivative: $(FLOW_DIR)/7_route.def
 	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
 
 route-clock-check-derivative: $(FLOW_DIR)/route_clock_check.txt
+
+# Sign-off's gate-level runs of the derivative fail where the same netlists pass four-state
+# (signoff/pending), so the failing runs are repeated here on both netlists.
+gate-sim-derivative: $(SYNTH_OUT)/seamount.v $(DERIVATIVE_HANDOFF_DIR)/seamount.v
+	@failed=0; \
+	bash tools/gate_sim.sh $(SYNTH_OUT)/seamount.v $(BUILD_DIR)/gate_sim/synth || failed=1; \
+	bash tools/gate_sim.sh $(DERIVATIVE_HANDOFF_DIR)/seamount.v $(BUILD_DIR)/gate_sim/routed || failed=1; \
+	test $$failed -eq 0
 endif
 
 # CI: each step is timed and all are run, and the target fails if any step failed

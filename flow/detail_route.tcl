@@ -27,6 +27,8 @@ proc timing_summary {label} {
     puts "$label: setup [format %.1f [worst_slack -max]] ps, tns [format %.0f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, tns [format %.0f [total_negative_slack -min]] ps"
 }
 timing_summary "routed, clk $::env(CLK_PERIOD_PS) ps"
+source [file join [file dirname [info script]] timing_report.tcl]
+timing_by_unit $::env(FLOW_DIR)/reports/routed_timing_$::env(CLK_PERIOD_PS).txt "extracted wires"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_clock_skew
@@ -35,4 +37,5 @@ report_clock_skew -hold
 set ::env(CLK_PERIOD_PS) 1111
 read_sdc $::env(FLOW_SDC)
 timing_summary "routed, clk 1111 ps"
+timing_by_unit $::env(FLOW_DIR)/reports/routed_timing_1111.txt "extracted wires"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end

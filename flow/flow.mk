@@ -196,7 +196,7 @@ $(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLO
 
 # detailed routing and fill
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt $(FLOW_DIR)/routed.png
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl $(FLOW_CORNERS) $(FLOW_RCX_RULES)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl flow/timing_report.tcl $(FLOW_CORNERS) $(FLOW_RCX_RULES)
 	$(call flow_stage,flow/detail_route.tcl,$<,$@)
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
 	test -s $@

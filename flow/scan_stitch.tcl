@@ -116,6 +116,35 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# A flop fed through buffers and inverters alone by a synchronizer stage is a later stage of
+# it. Sign-off wants every stage but the last to feed the next stage and nothing else, so no
+# chain may end on any of them.
+proc synchronizer_stage {inst clock {depth 0}} {
+    if {[first_stage $inst $clock]} {
+        return 1
+    }
+    if {$depth > 4} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[is_flop $source]} {
+            return [synchronizer_stage $source $clock [expr {$depth + 1}]]
+        }
+        set inputs [signal_inputs $source]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -193,9 +222,9 @@ foreach chain $chains {
         error "scan stitch: chain $index on $clock has no flops"
     }
 
-    # Move the nearest flop that is no first stage to the end of the chain.
+    # Move the nearest flop that is no synchronizer stage to the end of the chain.
     set end [expr {[llength $order] - 1}]
-    while {$end >= 0 && [first_stage [lindex $order $end 0] $clock]} {
+    while {$end >= 0 && [synchronizer_stage [lindex $order $end 0] $clock]} {
         incr end -1
     }
     if {$end < 0} {

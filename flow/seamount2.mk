@@ -22,3 +22,7 @@ FLOW_LANE_FENCES = $(FLOW_DIR)/lane_fences.tcl
 # sign-off reads (runs/rc_compare.rst); the kit's rules read M2 and M3 pessimistically.
 FLOW_RCX_RULES = $(FLOW_DIR)/rcx_scaled.rules
 FLOW_RCX_SCALE = M2=0.860 M3=0.920 M4=0.946 M5=0.923 M6=1.028 M7=1.062
+
+# Sign-off reads hold at FF up to 3.5 ps worse than the flow on the scan and shift paths
+# (the block's records), and its floor is +10 ps, so the derivative repairs to 14 ps.
+FLOW_HOLD_MARGIN = 14
