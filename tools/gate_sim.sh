@@ -16,7 +16,8 @@ out=${2:?usage: tools/gate_sim.sh [self-test] NETLIST OUT_DIR}
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 lanes=${PRICING_LANES:-2}
 [ -s "$netlist" ] || { echo "gate sim: no netlist $netlist"; exit 1; }
-mkdir -p "$out/cells"
+cells=$out/cells
+mkdir -p "$cells"
 
 # the kit's cell models, renamed to both threshold flavours, without the cells that rtl/models.f models
 own_cells=$(sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z0-9_]*\).*/\1/p' $(cat rtl/models.f) | tr '\n' ' ')
@@ -30,7 +31,7 @@ for flavour in L SL; do
       /^module/ { name = $2; sub(/\(.*/, "", name); if (name in skip_module) dropping = 1 }
       !dropping { print }
       /^endprimitive|^endmodule/ { dropping = 0 }
-    ' > "$out/cells/cells_$flavour.v"
+    ' > "$cells/cells_$flavour.v"
 done
 
 # The ask lane's side registers take a tie-high cell; tied low, that lane prices the bid side.
@@ -54,7 +55,7 @@ for run in "+test=cases" "+test=random +seed=1" "+test=random +seed=2" "+test=co
     [ "$start" = random ] && starting="--two-state=random:1 --two-state-module seamount"
     # shellcheck disable=SC2086
     poppy sim --threads 2 --timescale 1ns/1ps -nospecify -D SEAMOUNT_PRICING_LANES=$lanes $starting \
-      "$out/cells/cells_L.v" "$out/cells/cells_SL.v" $(cat rtl/models.f) tb/models/fakeram_256x64.v \
+      "$cells/cells_L.v" "$cells/cells_SL.v" $(cat rtl/models.f) tb/models/fakeram_256x64.v \
       rtl/seamount_pkg.sv "$netlist" tb/seamount_tb_if.sv tb/seamount_tb_pkg.sv tb/seamount_tb_tests.sv \
       tb/seamount_tb.sv --top seamount_tb --seed 1 $run +period_ns=1.149 > "$out/$name.log" 2>&1
     code=$?
@@ -68,12 +69,14 @@ for run in "+test=cases" "+test=random +seed=1" "+test=random +seed=2" "+test=co
   done
 done
 
+# The broken copy must be caught by the bench's own checks, not by a run that could not start.
 if [ $self_test -eq 1 ]; then
-  if [ $failed -eq 0 ]; then
-    echo "gate sim self-test: the broken copy passed every run, so the check cannot fail"
+  caught=$(grep -l '^BENCH FAIL' "$out"/*.log 2>/dev/null | wc -l)
+  if [ "$caught" -eq 0 ]; then
+    echo "gate sim self-test: no run of the broken copy ended in BENCH FAIL, so the check cannot fail"
     exit 1
   fi
-  echo "gate sim self-test: the broken copy fails $failed runs, as it must"
+  echo "gate sim self-test: the bench fails the broken copy in $caught of 8 runs, as it must"
   exit 0
 fi
 echo "gate sim: $failed runs failed"
