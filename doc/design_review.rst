@@ -499,3 +499,65 @@ configurations, constraints and run records looked for faults in the job
        one-lane RTL's placement run, and sign-off's count of the frozen
        netlist.
      - README, the plan's section Size
+   * - DR-37
+     - The two-lane derivative could be frozen before it meets its clock: a
+       freeze after one dirty run, with placed timing 57 ps short, would
+       start near -69 ps, since the block lost about 12 ps from placement to
+       sign-off, and its two-lane misses lay inside the lane.
+     - serious
+     - RTL freeze after the first full pass and the changes it calls for,
+       netlist freeze only at sign-off at 870 MHz, and placed slack of at
+       least +12 ps at 1149 ps before the clock tree, with the spare latency
+       cycles open to register stages inside a lane. Lane fences in global
+       placement gave +36.2 ps placed (+2.7 ps without them).
+     - ``runs/seamount2_placement.rst``, ``runs/seamount2_first_pass.rst``
+   * - DR-38
+     - ``PRICING_LANES`` was a plain package parameter, so a define in the
+       derivative's description left sign-off's bench at one lane, and
+       synthesis, equivalence, the reset check and the simulator read no
+       description at all.
+     - serious
+     - A define with 1 as its default, one make variable that reaches every
+       tool of the derivative's build only, and the block's netlist shown
+       byte-identical before its layouts are compared; the released
+       configurations signed off again in full.
+     - ``runs/seamount2_setup.rst``
+   * - DR-39
+     - The shared design table set ``design``, which sign-off takes once, so
+       the derivative could not include it, and leaving it would judge the
+       derivative on the one-lane description.
+     - serious
+     - Each configuration names its own description; ``seamount2.toml``
+       includes the rest. ``signoff validate`` passes on all four.
+     - ``runs/seamount2_setup.rst``
+   * - DR-40
+     - Tied-off spare cells for a later metal fix would break the rule that
+       every cell serves the function, and the late change lists only timing
+       changes.
+     - serious
+     - Removed from the plan. No spare cells are placed.
+     - none
+   * - DR-41
+     - A whole sign-off of the derivative (about 98,000 instances after the
+       tree and hold repair) could run the machine out of memory beside
+       another run.
+     - serious
+     - Its sign-off runs alone with four jobs until the first run has
+       measured its peak, and its own checks after it.
+     - ``runs/seamount2_first_pass.rst`` (peak memory)
+   * - R-12
+     - ``signoff/seamount_950.toml`` defaulted its layout to round 1, so a run
+       without make's overrides signed off the 900 MHz layout against the
+       950 MHz goals.
+     - minor
+     - Its defaults name ``speed5``; each configuration's defaults name its
+       own layout.
+     - ``runs/seamount2_setup.rst``
+   * - R-13
+     - The flow's extraction read setup worse than sign-off, so a derivative
+       closed in the flow would be judged on other wires than sign-off's.
+     - minor
+     - On the base's worst 20 paths the gap is 7.3 ps (median), all of it
+       capacitance on M2 to M5. The derivative's routed timing and clock
+       check extract with each metal's capacitance scaled to sign-off's.
+     - ``runs/rc_compare.rst``

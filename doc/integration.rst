@@ -65,6 +65,42 @@ scan chains. What differs at the chip level:
 - Power on the workload rises at the shorter period; the figure is in the
   README's table of targets.
 
+The two-lane derivative
+-----------------------
+
+A derivative, ``seamount2``, is in its first full pass and delivers no views
+yet. For the chip level's planning: it keeps the block's ports, clocks, modes,
+budgets, pin edges and pin order, and its scan chains are split the same way
+(seven ``clk`` chains of 2,248 flops and one ``host_clk`` chain of 152). Its
+die is 262.224 by 166.320 um (43,613 um2 against the block's 34,470), fixed at
+its RTL freeze. Its clock tree reaches the flop and SRAM clock pins later than
+the block's, by these amounts in its first pass (kit's extraction rules, mean
+insertion):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Derivative
+     - Block
+     - Difference
+   * - SS
+     - 277.0 ps
+     - 261.7 ps
+     - +15.3 ps
+   * - TT
+     - 202.2 ps
+     - 191.7 ps
+     - +10.5 ps
+   * - FF
+     - 159.5 ps
+     - 151.8 ps
+     - +7.7 ps
+
+The neighbors are balanced to the block's insertion, so the derivative's
+closure aims its tree at the block's figures; these notes will give the
+signed-off difference at each corner.
+
 Changes since release 1.0
 -------------------------
 

@@ -1112,3 +1112,60 @@ once. The netlist still keeps its 239 flops (four entries of 58 bits, the
 other bits of each entry having been dropped by synthesis, and the seven
 pointer and count flops), about 70 um2. They are a candidate for area
 recovery in a later revision. The frozen RTL keeps them.
+
+Two-lane derivative
+-------------------
+
+A derivative, ``seamount2``, prices one spread, both sides to four levels,
+every 4 cycles for a feed group that one lane cannot follow. It is this RTL
+with ``PRICING_LANES`` = 2, with the same twelve memories, ports, clocks,
+modes, budgets and pin edges, and an outline and layout of its own. It is
+closed flat at 870 MHz (1149 ps), and its slack at 1111 ps is recorded at
+every stage for a later 900 MHz revision by timing ECO. The block's three
+revisions are not touched by it.
+
+The package takes the lane count from the define ``SEAMOUNT_PRICING_LANES``,
+which is 1 unless a build sets it. ``make DESIGN=seamount2 TARGET`` (or
+``make seamount2-TARGET``) builds in ``build/seamount2`` with the settings of
+``flow/seamount2.mk``: the make variable ``PRICING_LANES`` = 2, which reaches
+synthesis, the equivalence reference, the reset simulation and sign-off's
+design description ``designs/seamount2.json``, and 8 threads in every stage.
+The layout stages are the block's scripts. With one lane the synthesized
+netlist is byte-identical to the frozen block's, so none of the block's
+layouts changes.
+
+Both sides are fetched together, so the lanes' results reach ``quote_out``
+in the same cycle and the last quote beat leaves in cycle 20, 4 cycles
+before the budget of 24. The output FIFO keeps its 24 entries, since a
+dispatch's reservation now ends sooner, and the bench measures one spread
+every 4 cycles on the backlog with it. The spare cycles are left unused while
+placed and routed timing show no path that a register stage would serve.
+
+The derivative has no frozen layout to keep, so its layout stages read the
+SRAM corner model with the functional constraints from the first placement
+on (``constraints/seamount2_flow.sdc``).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script sized the outline from the derivative's netlist, and the
+outline is fixed from its RTL freeze on (``FLOW_CORE``). Its cells with scan
+flops (13,201 um2) and the macros (8,940 um2) fill 53.0% of a core of 257.904
+by 162.000 um (1.59:1), in a die of 262.224 by 166.320 um.
+The macros, channels, taps, grid and pin order are the block's, placed by
+the same script, so the bank rows keep their size and the extra area goes to
+the middle band (78 um tall) and the east region (107 um wide).
+
+In the first placement the two lanes, about 4,600 um2 each, competed for the
+middle band. The ask lane took its south half, and the bid lane was wrapped
+around it, half in the west band and half in the south-east, so that its
+level file spread over 188 um and its allocator's paths ran 265 um
+(``runs/seamount2_placement.rst``). Each lane is therefore fenced to its half
+during global placement alone: the bid lane to the north half of the middle
+band and a strip of the east region beside it, the ask lane to the south
+halves. A strip 12 um tall along the middle of the band stays open for the
+fetch unit and the crossbar, and the rest of the east region for
+``quote_out``, the book writer and the host port. The strips are sized so
+that the lanes fill their fences to 62% (``flow/lane_fences.py``). The fences
+are removed before repair and legalization, whose new cells then go beside
+their nets.

@@ -6,9 +6,6 @@ BUILD_DIR = build/seamount2
 # pinned, so that runs repeat exactly; every record names it
 THREADS = 8
 
-# outline from the derivative's own netlist until its RTL freeze
-FLOW_CORE =
-
 SIGNOFF_CONFIG = signoff/seamount2.toml
 
 # the SRAM corner model joins the functional constraints in every layout stage
@@ -26,3 +23,7 @@ FLOW_RCX_SCALE = M2=0.860 M3=0.920 M4=0.946 M5=0.923 M6=1.028 M7=1.062
 # Sign-off reads hold at FF up to 3.5 ps worse than the flow on the scan and shift paths
 # (the block's records), and its floor is +10 ps, so the derivative repairs to 14 ps.
 FLOW_HOLD_MARGIN = 14
+
+# Core outline fixed at the derivative's RTL freeze: its cells with scan flops (13,201 um2) and
+# the macros (8,940 um2) fill 53.0% of it at 1.59:1.
+FLOW_CORE = 257.904x162.000

@@ -121,6 +121,20 @@ sign-off command's own checks are not in this list.
        and the reciprocal register loaded from the raw table output
      - Both tasks end FAIL, at steps 9 and 5 (`Two surviving control mutants
        <mutants_one_lane.rst>`_)
+   * - Four-state gate-level runs of the derivative (``tools/gate_sim.sh``)
+     - ``tools/gate_sim.sh self-test`` on the derivative's synthesized
+       netlist with its tie-high cell made a tie-low, so that the ask lane
+       prices the bid side
+     - The bench fails all eight runs ("quote packet of spread 14 differs
+       from the model"), and the self-test counts only runs that end in
+       BENCH FAIL. A first version counted runs that could not start, and
+       passed on a copy whose cell models it had lost; that was mended
+       before the run above
+   * - Lane fences (``flow/lane_fences.tcl``)
+     - The derivative's fence file applied to the one-lane block's
+       floorplan database, which lacks most fenced cells
+     - The session stops: "lane fence lane0: 22832 of 29168 cells are not
+       in the design"
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.
