@@ -308,6 +308,7 @@ clean:
 FORCE:
 
 # the README's picture: the routed layout scaled to 800 pixels
+README_PICTURE ?= doc/images/routed.png
 .PHONY: readme-picture
 readme-picture: $(FLOW_DIR)/routed.png
-	convert $< -resize 800x -colors 64 doc/images/routed.png
+	convert $< -resize 800x -colors 64 $(README_PICTURE)

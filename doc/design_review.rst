@@ -509,7 +509,8 @@ configurations, constraints and run records looked for faults in the job
        netlist freeze only at sign-off at 870 MHz, and placed slack of at
        least +12 ps at 1149 ps before the clock tree, with the spare latency
        cycles open to register stages inside a lane. Lane fences in global
-       placement gave +36.2 ps placed (+2.7 ps without them).
+       placement gave +35.4 ps placed (+4.3 ps without them), and the pass
+       called for no RTL change.
      - ``runs/seamount2_placement.rst``, ``runs/seamount2_first_pass.rst``
    * - DR-38
      - ``PRICING_LANES`` was a plain package parameter, so a define in the
@@ -543,7 +544,8 @@ configurations, constraints and run records looked for faults in the job
        another run.
      - serious
      - Its sign-off runs alone with four jobs until the first run has
-       measured its peak, and its own checks after it.
+       measured its peak, and its own checks after it. The first run peaked
+       at 23.6 GB of used memory.
      - ``runs/seamount2_first_pass.rst`` (peak memory)
    * - R-12
      - ``signoff/seamount_950.toml`` defaulted its layout to round 1, so a run

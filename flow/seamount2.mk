@@ -7,6 +7,7 @@ BUILD_DIR = build/seamount2
 THREADS = 8
 
 SIGNOFF_CONFIG = signoff/seamount2.toml
+README_PICTURE = doc/images/seamount2_routed.png
 
 # the SRAM corner model joins the functional constraints in every layout stage
 FLOW_SDC = constraints/seamount2_flow.sdc

@@ -196,6 +196,54 @@ Runs
      - kept rounds reroute only touched cells' nets, beside ``shared1``'s 2 listed nets
      - 0 beyond stock rules in all three
      - core 32,841 um2, 55.4% utilization; 38, 44 and 662 instances touched
+   * - `Flow against sign-off parasitics <rc_compare.rst>`_
+     - timing of the base's routed ``shared1`` layout on both extractions
+     - +32.7 ps (flow) and +39.2 ps (sign-off) at 1149 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Derivative, trial synthesis <seamount2_synthesis.rst>`_
+     - synthesis with two lanes, 8 threads
+     - +17 ps at 1149 ps by synthesis's estimate; -103.4 ps at 1149 ps, -141.4 ps at 1111 ps with ideal clocks
+     - -65,169 ps at 1149 ps with ideal clocks
+     - not run
+     - not run
+     - not run
+     - 79,530 cells, 13,201 um2 with scan flops
+   * - `Derivative, first placement <seamount2_placement.rst>`_, no fences
+     - detailed placement
+     - +4.3 ps at 1149 ps, -33.7 ps at 1111 ps
+     - 0 ps at 1149 ps, -355 ps at 1111 ps
+     - not run
+     - 0.099 (global placement)
+     - not run
+     - core 41,780 um2, 45% of the free area in cells
+   * - `Derivative, lane fences <seamount2_placement.rst>`_
+     - detailed placement
+     - +36.2 ps at 1149 ps, -1.8 ps at 1111 ps
+     - 0 ps at 1149 ps
+     - not run
+     - 0.097 (global placement)
+     - not run
+     - core 41,780 um2
+   * - `Derivative, first full pass <seamount2_first_pass.rst>`_, ba31423
+     - GDS and one whole sign-off, SIGNOFF FAIL (gatesim, crossings, goals)
+     - +20.0 ps at 1149 ps (sign-off), -21.2 ps at 1111 ps (flow)
+     - 0 ps at 1149 ps
+     - +7.9 ps at FF (sign-off)
+     - 40 tracks after global routing, 0 router violations
+     - 0 beyond stock rules (92 windows)
+     - 14,269 um2 of cells, 23.6 GB peak memory
+   * - `Derivative, second pass <seamount2_first_pass.rst>`_, a8b2f1a
+     - GDS, own checks and a partial sign-off run
+     - +26.8 ps at 1149 ps (sign-off), -12.5 ps at 1111 ps (flow)
+     - 0 ps at 1149 ps
+     - +4.1 ps at FF (sign-off)
+     - 43 tracks after global routing, 0 router violations
+     - not run
+     - 55.8% utilization, 10.7% SLVT
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

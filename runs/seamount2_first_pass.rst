@@ -44,8 +44,9 @@ The second pass's tree, rebuilt with more hold buffers after it, gave
 the derivative's tree is 9 to 15 ps late at SS; the closure job aims it at the
 block's figure.
 
-Global routing ended with 40 tracks of overflow on 39 gcell edges after
-repair, and detailed routing with no violation in both passes. The first pass
+Global routing ended with 40 tracks of overflow on 39 gcell edges after repair
+(43 on 43 in the second pass), and detailed routing with no violation in both
+passes. The first pass
 added 1,867 hold buffers at global routing; the second, repairing to 14 ps,
 2,310 after the tree and 1,190 at global routing.
 
@@ -169,7 +170,9 @@ routed netlist from X and from a random start (``tools/gate_sim.sh``).
 It had no whole sign-off run, since the block's three configurations needed
 the machine for theirs. A partial run (``--only crossings, slack, corners,
 parasitics, clocks, electrical, goals, placement, routing, sdc, constrained,
-exceptions, equiv``, four jobs, its own folder) gave:
+exceptions, equiv``, four jobs, its own folder) passed 12 checks and failed
+``goals`` on hold (+4.08 ps; the bench's figures are not measured in such a
+run). Beside the first pass:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +232,10 @@ define).
        8,940 um2 of macros), 55.8% routed
 
 The outline is fixed from here (``FLOW_CORE`` in ``flow/seamount2.mk``), and
-its die area joins the derivative's goals. The netlist is frozen at its
+its die area joins the derivative's goals (at most 43,614 um2 in
+``signoff/seamount2.toml``). Rebuilt from the floorplan with the fixed
+outline, the second pass's routed DEF came out byte-identical (digest
+48d94960...). The netlist is frozen at its
 sign-off at 870 MHz, in the closure job.
 
 The block's revisions

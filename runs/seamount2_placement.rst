@@ -54,8 +54,10 @@ and the worst paths are the allocator's, whose cells span up to 181 um::
          9.0     45    160     35    264  u_lane0.read_bank_q -> u_lane0.u_allocator.step_sum[47]
         11.3     37    181     26    274  u_lane0.read_bank_q -> u_lane0.u_allocator.step_sum[49]
 
-The block's first two-lane placement (``runs/placement_first.rst``) showed the
-same split. The cause is the target density: at 0.70 the placer packs the
+The placement picture showed the same thing: one block of cells around the
+middle band and the east region's middle, with the west band's corners, the
+north-east beside the book bank and the south-east empty. The block's first
+two-lane placement (``runs/placement_first.rst``) showed the same split. The cause is the target density: at 0.70 the placer packs the
 logic into one block around the middle band, and the two lanes, about
 4,600 um2 each, compete for it. Whichever lane loses is spread around the
 other, and its one-cycle allocator step then crosses the die.
@@ -86,7 +88,12 @@ The quote FIFO now spreads over the north-east, the middle strip and the
 west band. The placer's density overflow ended at 0.097 with fences and 0.099
 without. Global routing after the clock tree and repair began with 19,720
 tracks of overflow and ended with 40 on 39 gcell edges, the block's order
-(25 on 25), and detailed routing then left no violation.
+(25 on 25), and detailed routing then left no violation. The routing-demand
+map after global routing (``groute_congestion.png`` of the build) shows no
+hot band across the middle strip where the crossbar's buses run; its warmest
+spots are the strip's west end, beside the fetch unit, and the mouth of the
+south-west bank channel, none over capacity after repair. Nothing was changed
+in the crossbar.
 
 Placed timing
 -------------

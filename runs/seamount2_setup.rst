@@ -87,3 +87,29 @@ The rounds between them (``speed1`` to ``speed4``) also gave their release
 configurations were then signed off again in full from a fresh clone of
 commit a8b2f1a (``runs/seamount2_first_pass.rst``, section The block's
 revisions).
+
+CI
+--
+
+``make ci`` gained five steps for the derivative: sign-off's lock, design,
+bench, mutants and coverage checks of ``signoff/seamount2.toml`` (two lanes),
+its flow through global placement and scan stitching with the checks of both
+modes, the equivalence of that stitched netlist with the two-lane RTL, the
+early sign-off on its placed DEF and the floorplan and scan check. On a fresh
+clone of commit 5695c15 with an empty HOME, ``.ci/run`` passed all 13 steps in
+21 minutes, beside a whole sign-off of the block::
+
+    ci-signoff               PASS   288 s
+    ci-early                 PASS   246 s
+    ci-seamount2-signoff     PASS   293 s
+    ci-seamount2-flow        PASS    60 s
+    ci-seamount2-equivalence PASS    32 s
+    ci-seamount2-early       PASS   272 s
+    ci-seamount2-floorplan   PASS    16 s
+    13 passed, 0 failed
+
+The derivative's mutant run keeps one survivor in control logic
+(``rtl/leg_fetch.sv:344``, ``stage_first[0]`` stuck at 1 in the reciprocal's
+load), within the bars. The locked bench cannot be given a better test, so it
+is listed as a weakness.
+
