@@ -244,6 +244,14 @@ Runs
      - 43 tracks after global routing, 0 router violations
      - not run
      - 55.8% utilization, 10.7% SLVT
+   * - `Block signed off again <seamount2_first_pass.rst>`_, a8b2f1a
+     - one ``make signoff`` from an empty build after the lane-count define, SIGNOFF PASS on the three configurations
+     - +39.2 ps at 1149 ps, +15.6 ps at 1111 ps, +1.5 ps at 1052 ps, sign-off
+     - 0 ps
+     - +12.1, +12.1 and +10.9 ps at FF (sign-off)
+     - every layout at its release 1.2 digest
+     - 0 beyond stock rules in all three
+     - as release 1.2
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

@@ -241,6 +241,21 @@ sign-off at 870 MHz, in the closure job.
 The block's revisions
 ---------------------
 
-The block's three configurations are signed off again in full from a fresh
+The package's text changed, so the block's three configurations were signed
+off again in full, with a new mutant draw and RTL comparison, from a fresh
 clone of commit a8b2f1a with an empty build folder (``make signoff THREADS=4
-SIGNOFF_JOBS=8``); this section gives the result when that run ends.
+SIGNOFF_JOBS=8``). The run rebuilt the frozen base and every round to their
+release 1.2 digests, built the three revisions' hand-off views, passed the
+own checks and exited 0 after 102 minutes::
+
+    SIGNOFF PASS seamount: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS seamount-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS seamount-950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals release 1.2's and each run's record check compared
+``runs/signoff.csv`` (setup +39.16, +15.65 and +1.47 ps, hold +12.09, +12.09
+and +10.87 ps, 61.35, 62.60 and 64.75 mW). The mutant draw kept the two known
+control survivors (``rtl/quote_out.sv:118`` and ``rtl/leg_fetch.sv:344``).
+Commits after a8b2f1a change records, documents, the derivative's settings
+and the name of the README picture's file, none of which the block's build
+reads.
