@@ -1158,8 +1158,9 @@ the middle band (78 um tall) and the east region (107 um wide).
 
 In the first placement the two lanes, about 4,600 um2 each, competed for the
 middle band. The ask lane took its south half, and the bid lane was wrapped
-around it, half in the west band and half in the south-east, so that its
-level file spread over 188 um and its allocator's paths ran 265 um
+around it, with a quarter of its cells in the west band and a third in the
+south-east, so that its level file spread over 188 um and its allocator's
+paths ran 264 um
 (``runs/seamount2_placement.rst``). Each lane is therefore fenced to its half
 during global placement alone: the bid lane to the north half of the middle
 band and a strip of the east region beside it, the ask lane to the south

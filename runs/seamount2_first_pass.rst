@@ -73,7 +73,8 @@ The three failures:
   inputs in functional mode (the level file's count registers, the ingress
   beat registers, the fetch unit's route flags, 7.9 to 9.3 ps). The flow
   repairs hold on global-route wires and loses about 5 ps of it to detailed
-  routing (+13.2 ps repaired, +7.8 ps routed, in the second pass). The derivative now repairs to 14 ps (``FLOW_HOLD_MARGIN``).
+  routing (+13.2 ps repaired, +7.8 ps routed, in the second pass). The
+  derivative now repairs to 14 ps (``FLOW_HOLD_MARGIN``).
 - ``gatesim``: four runs (``cases``, ``random`` with seeds 1 and 2,
   ``conflicts``) fail on the synthesized and the routed netlist from every
   start, on a read-back response that waits behind several quote packets. The
@@ -151,9 +152,10 @@ Memory and time
 
 The whole sign-off ran alone with four jobs and took 68 minutes. Used memory,
 sampled every 2 s with ``free``, peaked at 23.6 GB (the machine idled at about
-2 GB), reached during timing and power. No other run was active but for one
-small four-state simulation of the bench (under 1 GB) during the last DRC
-windows.
+2 GB) 31 minutes in, during timing and power. A paused rebuild of the block
+held about 2 GB throughout. In the run's last 12 minutes (DRC windows and
+mutants), after the peak, simulations of the bench for the gate-level
+diagnosis ran beside it (up to 2.4 GB).
 
 Second pass
 -----------
@@ -163,9 +165,9 @@ the two fixes. Its chains end on ``u_host.host_resp_status[1]`` and the six
 lane or quote registers of the first pass, and its own checks passed: reset
 (two lanes, 399 samples), hand-off views read back with no miss, every chain
 shifts in the routed netlist, SLVT 10.7% of 88,805 standard cells,
-utilization 55.8%, insertion and skew within their limits at every corner, and
-the four failing gate-level runs pass four-state on the synthesized and the
-routed netlist from X and from a random start (``tools/gate_sim.sh``).
+utilization 55.8%, and insertion and skew within their limits at every
+corner. The four gate-level runs that sign-off fails pass four-state on the
+synthesized netlist from X and from a random start (``tools/gate_sim.sh``).
 
 It had no whole sign-off run, since the block's three configurations needed
 the machine for theirs. A partial run (``--only crossings, slack, corners,

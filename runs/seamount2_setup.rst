@@ -19,9 +19,10 @@ bench and its data stay as they are.
 
 ``flow/seamount2.mk`` holds the derivative's own settings: the lane count, its
 build folder ``build/seamount2``, 8 threads in every stage, an outline from its
-own netlist until its RTL freeze, the SRAM model in its layout constraints,
-the lane fences of global placement and the capacitance scale of its routed
-extraction (``runs/rc_compare.rst``). ``make DESIGN=seamount2 TARGET`` or
+own netlist until its RTL freeze and fixed since, the SRAM model in its layout
+constraints, the lane fences of global placement, a hold repair margin of
+14 ps and the capacitance scale of its routed extraction
+(``runs/rc_compare.rst``). ``make DESIGN=seamount2 TARGET`` or
 ``make seamount2-TARGET`` runs a target of the Makefile there, and ``make
 signoff-seamount2`` its whole sign-off and then its own checks.
 
@@ -45,7 +46,7 @@ default to its last round, ``speed5`` (finding R-12), and the base's to
     pass files: 0 of 19 locked files are missing or changed
     LOCK PASS
 
-The locked bench, run by sign-off with two lanes at commit 0441fda::
+The locked bench, run by sign-off with two lanes on the RTL of commit 0441fda::
 
     PASS  bench        16 of 16 items passed, 51 s
     figures: bench_spread_cycles=4 bench_pricing_lanes=2 bench_quote_latency_cycles=20
