@@ -169,12 +169,20 @@ utilization 55.8%, and insertion and skew within their limits at every
 corner. The four gate-level runs that sign-off fails pass four-state on the
 synthesized netlist from X and from a random start (``tools/gate_sim.sh``).
 
-It had no whole sign-off run, since the block's three configurations needed
-the machine for theirs. A partial run (``--only crossings, slack, corners,
-parasitics, clocks, electrical, goals, placement, routing, sdc, constrained,
-exceptions, equiv``, four jobs, its own folder) passed 12 checks and failed
-``goals`` on hold (+4.08 ps; the bench's figures are not measured in such a
-run). Beside the first pass:
+While the block's three configurations were signed off again, a partial run
+(``--only crossings, slack, corners, parasitics, clocks, electrical, goals,
+placement, routing, sdc, constrained, exceptions, equiv``, four jobs, its own
+folder) passed 12 checks and failed ``goals`` on hold (+4.08 ps). After the
+block's run, the second pass, rebuilt with its outline fixed to the same DEF,
+had a whole sign-off run alone with six jobs and ``--record`` (47 minutes,
+peak 23.8 GB of used memory, commit 0cd77d6)::
+
+    SIGNOFF OPEN seamount2 (not signed off): 26 passed; open: gatesim, goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both open checks are the rows of ``signoff/pending``: the same eight
+gate-level items, and hold (+4.08 ps); the die-area goal passed (43,613 um2).
+Power on the workload is 64.55 mW. Beside the first pass:
 
 .. list-table::
    :header-rows: 1
