@@ -168,6 +168,12 @@ shifts in the routed netlist, SLVT 10.7% of 88,805 standard cells,
 utilization 55.8%, and insertion and skew within their limits at every
 corner. The four gate-level runs that sign-off fails pass four-state on the
 synthesized netlist from X and from a random start (``tools/gate_sim.sh``).
+After the whole run below, the own checks ran again on the layout with the
+fixed outline, with the same results; the gate-level runs passed all eight
+on the synthesized netlist again, and on the routed netlist ``cases`` passed from X in 10 s; the runs from a random
+two-state start take far longer on the routed netlist, and the other seven
+were still running when this record was closed, so they are not counted
+here.
 
 While the block's three configurations were signed off again, a partial run
 (``--only crossings, slack, corners, parasitics, clocks, electrical, goals,
