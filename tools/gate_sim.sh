@@ -13,26 +13,12 @@ if [ "${1:-}" = "self-test" ]; then
 fi
 netlist=${1:?usage: tools/gate_sim.sh [self-test] NETLIST OUT_DIR}
 out=${2:?usage: tools/gate_sim.sh [self-test] NETLIST OUT_DIR}
-kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 lanes=${PRICING_LANES:-2}
 [ -s "$netlist" ] || { echo "gate sim: no netlist $netlist"; exit 1; }
 cells=$out/cells
-mkdir -p "$cells"
 
-# the kit's cell models, renamed to both threshold flavours, without the cells that rtl/models.f models
-own_cells=$(sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z0-9_]*\).*/\1/p' $(cat rtl/models.f) | tr '\n' ' ')
-for flavour in L SL; do
-  keep_primitives=0
-  [ "$flavour" = L ] && keep_primitives=1
-  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit"/verilog/stdcell/asap7sc7p5t_*.v |
-    awk -v own="$own_cells" -v keep_primitives=$keep_primitives '
-      BEGIN { split(own, names, " "); for (i in names) skip_module[names[i]] = 1 }
-      /^primitive/ && !keep_primitives { dropping = 1 }
-      /^module/ { name = $2; sub(/\(.*/, "", name); if (name in skip_module) dropping = 1 }
-      !dropping { print }
-      /^endprimitive|^endmodule/ { dropping = 0 }
-    ' > "$cells/cells_$flavour.v"
-done
+# cell models of the kit in the netlist's flavours
+bash tools/kit_cells.sh "$cells" || exit 1
 
 # The ask lane's side registers take a tie-high cell; tied low, that lane prices the bid side.
 if [ $self_test -eq 1 ]; then

@@ -18,25 +18,9 @@ kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 [ -s "$netlist" ] || { echo "scan check: no netlist $netlist"; exit 1; }
 [ -z "$report" ] || [ -s "$report" ] || { echo "scan check: no chain report $report"; exit 1; }
 cells=$out/cells
-mkdir -p "$cells"
 
-# Cell models in the netlist's flavours
-# The kit's models are RVT only, so each flavour gets a renamed copy. The UDPs go into the
-# first copy alone, and cells that the project models itself are left out.
-# shellcheck disable=SC2046
-own_cells=$(sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z0-9_]*\).*/\1/p' $(cat rtl/models.f) | tr '\n' ' ')
-for flavour in L SL; do
-  keep_primitives=0
-  [ "$flavour" = L ] && keep_primitives=1
-  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit"/verilog/stdcell/asap7sc7p5t_*.v |
-    awk -v own="$own_cells" -v keep_primitives=$keep_primitives '
-      BEGIN { split(own, names, " "); for (i in names) skip_module[names[i]] = 1 }
-      /^primitive/ && !keep_primitives { dropping = 1 }
-      /^module/ { name = $2; sub(/\(.*/, "", name); if (name in skip_module) dropping = 1 }
-      !dropping { print }
-      /^endprimitive|^endmodule/ { dropping = 0 }
-    ' > "$cells/cells_$flavour.v"
-done
+# cell models of the kit in the netlist's flavours
+bash tools/kit_cells.sh "$cells" || exit 1
 
 # The self-test leaves the scan input of chain 0's first flop open.
 if [ $self_test -eq 1 ]; then
