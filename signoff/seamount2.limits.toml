@@ -87,3 +87,9 @@ max = 4.0
 [[goal]]
 figure = "bench_quote_latency_cycles"
 max = 24
+
+# outline fixed at the derivative's RTL freeze: die 262.224 um x 166.320 um, 53% starting
+# utilization at 1.59:1
+[[goal]]
+figure = "die_area_um2"
+max = 43614

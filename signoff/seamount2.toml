@@ -32,9 +32,3 @@ min = 0.010
 # The workload gives the activity for power at 870 MHz.
 [power]
 workload = "test=workload +period_ns=1.149"
-
-# outline fixed at the derivative's RTL freeze: die 262.224 um x 166.320 um, 53% starting
-# utilization at 1.59:1
-[[goal]]
-figure = "die_area_um2"
-max = 43614
