@@ -85,21 +85,26 @@ $(BUILD_DIR)/eq/pass: $(BUILD_DIR)/eq/inputs.sha256 $(SYNTH_OUT)/seamount.v $(EQ
 	$(call equiv_run,$(EQ_NETLIST),$(SYNTH_OUT)/run/stages,$(BUILD_DIR)/eq)
 	touch $@
 
-# Proofs with one pricing lane, outside CI: the tasks of formal/one_lane.sby that must pass, and
-# those that must fail on an injected difference. An undecided task times out and fails too.
-PROOF_TASKS = job_close walk_bank walk_side ask_queue job_reciprocal reach
-PROOF_FAIL_TASKS = bid_queue raw_definition
+# Proofs outside CI: the tasks that must pass, and those that must fail on an injected
+# difference. A task is TASK of formal/one_lane.sby or TASK@FILE of formal/FILE.sby, where
+# two_lane.sby reads the RTL with two pricing lanes. An undecided task times out and fails too.
+PROOF_TASKS = job_close walk_bank walk_side ask_queue job_reciprocal reach \
+	job_pulse@two_lane round_reciprocal@two_lane reach@two_lane
+PROOF_FAIL_TASKS = bid_queue raw_definition raw_definition@two_lane raw_round@two_lane
+PROOF_DIR ?= build/formal
 
 # $(call sby_tasks,TASKS,STATUS): each task must end with that status
-sby_tasks = mkdir -p build/formal; failed=0; \
-	for task in $(1); do \
+sby_tasks = mkdir -p $(PROOF_DIR); failed=0; \
+	for entry in $(1); do \
+	    task=$${entry%@*}; file=$${entry\#*@}; \
+	    if [ "$$file" = "$$entry" ]; then file=one_lane; fi; \
 	    start=$$(date +%s); \
-	    (cd formal && sby -f -d ../build/formal/$$task one_lane.sby $$task) > build/formal/$$task.log 2>&1; \
-	    status=$$(cut -d' ' -f1 build/formal/$$task/status 2>/dev/null); \
-	    printf '%-16s %-8s %5d s\n' $$task "$${status:-ERROR}" $$(( $$(date +%s) - start )); \
+	    (cd formal && sby -f -d $(abspath $(PROOF_DIR))/$$entry $$file.sby $$task) > $(PROOF_DIR)/$$entry.log 2>&1; \
+	    status=$$(cut -d' ' -f1 $(PROOF_DIR)/$$entry/status 2>/dev/null); \
+	    printf '%-28s %-8s %5d s\n' $$entry "$${status:-ERROR}" $$(( $$(date +%s) - start )); \
 	    if [ "$$status" != $(2) ]; then failed=$$((failed + 1)); fi; \
 	done; \
-	test $$failed -eq 0 || { echo "$$failed tasks did not end with $(2), see build/formal/"; exit 1; }
+	test $$failed -eq 0 || { echo "$$failed tasks did not end with $(2), see $(PROOF_DIR)/"; exit 1; }
 
 .PHONY: proofs proofs-self-test
 
