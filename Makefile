@@ -218,7 +218,7 @@ CORNER_LIBS_typical = $(subst _FF_,_TT_,$(FLOW_FAST_LIBS))
 SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_fast = FF
 SIGNOFF_CORNER_typical = TT
-$(eval $(call handoff_views,seamount2,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(DERIVATIVE_HANDOFF_DIR)))
+$(eval $(call handoff_views,seamount2,$(FLOW_ROUTED).odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(DERIVATIVE_HANDOFF_DIR)))
 DERIVATIVE_STEPS = signoff-run-derivative reset-check handoff-seamount2 scan-check-derivative cells-check-derivative \
 	route-clock-check-derivative gate-sim-derivative
 .PHONY: signoff-derivative signoff-run-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative \
@@ -235,7 +235,7 @@ signoff-run-derivative: $(FLOW_SIGNOFF_INPUTS)
 scan-check-derivative: $(DERIVATIVE_HANDOFF_DIR)/seamount.v
 	bash tools/scan_check.sh $< $(FLOW_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_routed
 
-cells-check-derivative: $(FLOW_DIR)/7_route.def
+cells-check-derivative: $(FLOW_ROUTED).def
 	python3 flow/check_cells.py $< $(addprefix --lef ,$(FLOW_LEFS)) --max-slvt-pct 32
 
 route-clock-check-derivative: $(FLOW_DIR)/route_clock_check.txt

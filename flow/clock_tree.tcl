@@ -32,6 +32,22 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew $::env(FLOW_CTS_MAX_SKEW) -max_slew 50 -apply_ndr none
 
+# A settings file can give the root buffer of clk a larger cell after the tree is balanced.
+# Every sink lies behind the root, so this moves the whole tree earlier and leaves its skew.
+if {$::env(FLOW_CTS_ROOT_CELL) ne ""} {
+    set root ""
+    foreach pin [[[$block findBTerm clk] getNet] getITerms] {
+        if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            lappend root [$pin getInst]
+        }
+    }
+    if {[llength $root] != 1} {
+        error "clk port drives [llength $root] buffers, not one root"
+    }
+    puts "root buffer [$root getName]: [[$root getMaster] getName] to $::env(FLOW_CTS_ROOT_CELL)"
+    $root swapMaster [[ord::get_db] findMaster $::env(FLOW_CTS_ROOT_CELL)]
+}
+
 # leaf nets of the register tree, clock gates left out
 proc clock_leaves {root} {
     set leaves {}

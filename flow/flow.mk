@@ -11,6 +11,7 @@ FLOW_CORE ?= 230.364x142.560
 FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
 FLOW_CTS_MAX_SKEW ?= 50
+FLOW_CTS_ROOT_CELL ?=
 FLOW_HOLD_MARGIN ?= 10
 FLOW_GR_ADJUST_M2 ?= 0.5
 FLOW_GR_ADJUST_M3 ?= 0.3
@@ -36,11 +37,16 @@ FLOW_CI_TARGET = flow-ci
 FLOW_CI_NETLIST = $(FLOW_DIR)/3_scan_stitch.v
 FLOW_CI_DEF = $(FLOW_DIR)/3_scan_stitch.def
 FLOW_CHECK_TARGET = flow-check
-FLOW_SIGNOFF_INPUTS = $(FLOW_DIR)/7_route.def $(FLOW_DIR)/seamount.gds
+FLOW_SIGNOFF_INPUTS = $(FLOW_ROUTED).def $(FLOW_DIR)/seamount.gds
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
+# The routed layout that sign-off, the views, the picture and the own checks read. Where a
+# settings file gives a hold margin for it, hold is repaired once more on the routed database.
+FLOW_ROUTE_HOLD_MARGIN ?=
+FLOW_ROUTED = $(FLOW_DIR)/$(if $(FLOW_ROUTE_HOLD_MARGIN),8_route_hold,7_route)
+
 export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS FLOW_LANE_FENCES \
-	FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER FLOW_RCX_RULES
+	FLOW_CTS_MAX_SKEW FLOW_CTS_ROOT_CELL FLOW_HOLD_MARGIN FLOW_ROUTE_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER FLOW_RCX_RULES
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
 flow_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
@@ -105,7 +111,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	$(call picture_stage,flow/picture.tcl,$<,$@)
 	test -s $@
 
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/7_route.def flow/picture.tcl
+$(FLOW_DIR)/routed.png: $(FLOW_ROUTED).def flow/picture.tcl
 	$(call picture_stage,flow/picture.tcl,$<,$@)
 	test -s $@
 
@@ -150,7 +156,7 @@ $(FLOW_DIR)/placed_check.txt: $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_plan.
 # clock trees and timing repair at both corners
 clock-tree: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/clock_tree_check.txt
 $(FLOW_DIR)/cts.settings: FORCE
-	@$(call content_stamp,flow/clock_tree.tcl flow/scan_reorder.tcl $(FLOW_CORNERS),$(FLOW_CTS_MAX_SKEW) $(FLOW_HOLD_MARGIN) $(FLOW_LIBS) $(FLOW_FAST_LIBS) $(CLK_PERIOD_PS))
+	@$(call content_stamp,flow/clock_tree.tcl flow/scan_reorder.tcl $(FLOW_CORNERS),$(FLOW_CTS_MAX_SKEW) $(FLOW_CTS_ROOT_CELL) $(FLOW_HOLD_MARGIN) $(FLOW_LIBS) $(FLOW_FAST_LIBS) $(CLK_PERIOD_PS))
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail_place.odb $(FLOW_DIR)/cts.settings
 	$(call flow_stage,flow/clock_tree.tcl,$<,$@)
 
@@ -174,7 +180,7 @@ $(FLOW_DIR)/clock_tree_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
-$(FLOW_DIR)/reports/7_route_clock_%.txt: $(FLOW_DIR)/7_route.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl $(FLOW_RCX_RULES)
+$(FLOW_DIR)/reports/$(notdir $(FLOW_ROUTED))_clock_%.txt: $(FLOW_ROUTED).odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl $(FLOW_RCX_RULES)
 	$(call flow_stage,flow/check_clock_tree.tcl,$<,$@,FLOW_CHECK_CORNER=$* FLOW_CHECK_WIRES=extracted FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)")
 
 $(FLOW_DIR)/groute_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/6_groute_clock_$(corner).txt) flow/check_clock_tree.py
@@ -189,16 +195,24 @@ $(FLOW_DIR)/groute.settings: FORCE
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/groute.settings
 	$(call flow_stage,flow/global_route.tcl,$<,$@)
 
-$(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/7_route_clock_$(corner).txt) flow/check_clock_tree.py
+$(FLOW_DIR)/route_clock_check.txt: $(foreach corner,$(CLOCK_CHECK_CORNERS),$(FLOW_DIR)/reports/$(notdir $(FLOW_ROUTED))_clock_$(corner).txt) flow/check_clock_tree.py
 	python3 flow/check_clock_tree.py $(CLOCK_CHECK_LIMITS) $(filter %.txt,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
 # detailed routing and fill
-route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_clock_check.txt $(FLOW_DIR)/routed.png
+route: $(FLOW_ROUTED).odb $(FLOW_DIR)/route_clock_check.txt $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl flow/timing_report.tcl $(FLOW_CORNERS) $(FLOW_RCX_RULES)
 	$(call flow_stage,flow/detail_route.tcl,$<,$@)
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
+	test -s $@
+
+# hold repair on the routed database, the derivative's only
+$(FLOW_DIR)/route_hold.settings: FORCE
+	@$(call content_stamp,flow/route_hold.tcl flow/timing_report.tcl $(FLOW_CORNERS),$(FLOW_ROUTE_HOLD_MARGIN) $(FLOW_RCX_RULES) $(CLK_PERIOD_PS))
+$(FLOW_DIR)/8_route_hold.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/route_hold.settings $(FLOW_RCX_RULES)
+	$(call flow_stage,flow/route_hold.tcl,$<,$@)
+$(FLOW_DIR)/8_route_hold.def: $(FLOW_DIR)/8_route_hold.odb
 	test -s $@
 
 # extraction rules with each metal's capacitance scaled, where a settings file gives the factors
@@ -215,8 +229,8 @@ $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_pict
 # GDS merge in KLayout; the SRAM views ship no layout and stay empty
 FLOW_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds: $(FLOW_DIR)/seamount.gds
-$(FLOW_DIR)/seamount.gds: $(FLOW_DIR)/7_route.odb flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/7_route.def -rd out_file=$@ \
+$(FLOW_DIR)/seamount.gds: $(FLOW_ROUTED).odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_ROUTED).def -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(FLOW_LEFS)" \
 	    -rd gds_files="$(FLOW_GDS_CELLS)" -rd allow_empty="fakeram.*" > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }

@@ -3,8 +3,10 @@
 
 PRICING_LANES = 2
 BUILD_DIR = build/seamount2
-# pinned, so that runs repeat exactly; every record names it
-THREADS = 8
+# Pinned against the command line too, so that runs repeat exactly whatever a release command
+# gives the block. Six sign-off jobs peaked at 23.8 GB on the second pass.
+override THREADS = 8
+override SIGNOFF_JOBS = 6
 
 SIGNOFF_CONFIG = signoff/seamount2.toml
 README_PICTURE = doc/images/seamount2_routed.png
@@ -21,9 +23,15 @@ FLOW_LANE_FENCES = $(FLOW_DIR)/lane_fences.tcl
 FLOW_RCX_RULES = $(FLOW_DIR)/rcx_scaled.rules
 FLOW_RCX_SCALE = M2=0.860 M3=0.920 M4=0.946 M5=0.923 M6=1.028 M7=1.062
 
-# Sign-off reads hold at FF up to 3.5 ps worse than the flow on the scan and shift paths
-# (the block's records), and its floor is +10 ps, so the derivative repairs to 14 ps.
-FLOW_HOLD_MARGIN = 14
+# Hold is repaired to the block's 10 ps on the tree's placement estimates, and once more on the
+# routed database, on the scaled extraction that sign-off agrees with. Sign-off's floor is
+# +10 ps; 3 ps are kept for the rerouting and fill around the new cells. Before this last stage
+# the tree stage aimed at 14 ps, and detailed routing took about 5 ps of it back.
+FLOW_ROUTE_HOLD_MARGIN = 13
+
+# The tree is about 9 ps later than the block's, whose insertion the neighbours are balanced
+# to: its root buffer gets the largest cell once the tree is balanced.
+FLOW_CTS_ROOT_CELL = BUFx24_ASAP7_75t_L
 
 # Core outline fixed at the derivative's RTL freeze: its cells with scan flops (13,201 um2) and
 # the macros (8,940 um2) fill 53.0% of it at 1.59:1.

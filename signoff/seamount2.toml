@@ -11,7 +11,7 @@ flow_dir = "build/seamount2/flow"
 
 [files]
 synth = "$synth_dir/seamount.v"
-def = "$flow_dir/7_route.def"
+def = "$flow_dir/8_route_hold.def"
 gds = "$flow_dir/seamount.gds"
 
 # modes
