@@ -1,0 +1,124 @@
+Sign-off's gate-level runs of the derivative
+============================================
+
+The derivative's second pass left sign-off's gate-level simulation failing four runs of the
+locked bench (``cases``, ``random`` with seeds 1 and 2, and ``conflicts``) on both the
+synthesized and the routed netlist, from every start (all ones and three random seeds). Each
+failure is a read-back response that leaves behind quote packets which began after the read,
+and the netlist reached the first checkpoint of ``cases`` 51 cycles ahead of the RTL (4,313.1
+against 4,371.7 ns). The same netlists passed these runs in the project's four-state
+simulator, and equivalence with the RTL is proven. This record finds the first cycle where the
+netlist leaves the RTL and the cell where it does so.
+
+Method
+------
+
+We rebuilt sign-off's own simulator command for ``cases`` (the ``build.log.cmd`` beside the
+failing log) twice, once with the synthesized netlist and once with the RTL, with the same
+options, the same cell and SRAM model file (sign-off's ``models.sv``) and the same start
+(``+verilator+rand+reset+1``, all ones). A small monitor bound to ``seamount`` printed every
+port at each rising edge of ``clk`` and ``host_clk``, and a second one printed chosen
+internal nets at each falling edge, where the bench samples. The monitors were kept outside
+the repository.
+
+First difference at the ports
+-----------------------------
+
+Apart from cycle 0, where the output registers still hold their start values before reset,
+the two runs agree at every port up to cycle 2789 (3,206.8 ns). In that cycle the bench
+offers the first read-back beat of the run (``3301c010...``, type 3) with ``upd_valid`` high,
+and both designs take it. From cycle 2790 the RTL holds ``upd_ready`` low until the response
+has left, as the specification requires. The netlist keeps ``upd_ready`` high and takes two
+more beats.
+
+.. code-block:: text
+
+   RTL      C 2789 rst=1 uv=1 ur=1 ud=3301c010...
+   RTL      C 2790 rst=1 uv=1 ur=0 ud=3301d020...
+   netlist  C 2789 rst=1 uv=1 ur=1 ud=3301c010...
+   netlist  C 2790 rst=1 uv=1 ur=1 ud=3301d020...
+   netlist  C 2791 rst=1 uv=1 ur=1 ud=3301e030...
+
+Walk back through the netlist
+-----------------------------
+
+``upd_ready`` comes from the register ``u_ingress.ready``, and the read-back hold from
+``u_ingress.read_block``. At the edge that ends cycle 2789 both took a wrong value
+(``ready`` stayed 1 and ``read_block`` stayed 0), while every input of their logic agreed
+with the RTL: ``upd_valid`` 1, ``upd_ready`` 1, ``upd_data[127:124]`` 0011, ``clearing`` 0.
+Their common input is the decode of the beat type:
+
+.. code-block:: text
+
+   _086308_  NOR2x1_ASAP7_75t_L  Y = !(upd_data[127] | upd_data[126])
+   _113593_  AND3x1_ASAP7_75t_L  Y = _086308_.Y & upd_data[125] & upd_data[124]
+
+The falling-edge monitor read ``upd_data[127:124]`` = 0011 and the NOR output 1 from cycle
+2789 on, and the AND3's output 0 in cycles 2789, 2790 and 2791, with all three of its inputs
+at 1. The first cell output that differs from what its inputs give is therefore the
+combinational cell ``_113593_``, in the ``clk`` domain, fed only by the ``upd_data`` port.
+No flop or SRAM output differs before it.
+
+Cause
+-----
+
+The compiled model that sign-off builds assigns this net in its initial settle code only.
+In the generated C++ the net is written once, in a cold ``stl`` function evaluated at time
+zero, and never in the code that runs each cycle, so it keeps its time-zero value of 0. The
+bench writes ``upd_data`` from a class through a virtual interface, and the net depends on
+nothing else, so no event of the run brings it up to date. With the decode stuck at 0, no
+read-back beat is seen as a read. ``read_block`` never sets, the stream is not held for the
+response, and the response falls behind later quote packets, which is the error that the
+four runs report. The bench runs faster for the same reason, hence the 51 cycles.
+
+The block's synthesized netlist folds the same decode into an ``AND5x1`` (``_068589_``) with
+register outputs among its inputs. That cell is evaluated every cycle, so the block's
+gate-level runs pass. The routed netlist of the derivative keeps ``_113593_`` with the same
+inputs.
+
+What was ruled out
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Suspect
+     - What was run and what it showed
+   * - Lane count
+     - The bench's header line reads ``2 pricing lanes`` in both the netlist and the RTL
+       run, and both builds carry ``-DSEAMOUNT_PRICING_LANES=2``.
+   * - SRAM models
+     - Both runs compile the same model file: the kit's model of the 256x64 bank and the
+       project's models of the 128x64 and 64x256 tables. No SRAM pin lies in the cone of
+       ``_113593_``.
+   * - Tie cells, clock gates, latches
+     - The cone of ``ready`` and ``read_block`` back to the ports holds no tie cell, clock
+       gate or latch. Both registers are clocked by ``clk`` directly.
+   * - Scan inputs
+     - The bench ties ``scan_en`` and ``scan_in`` to 0, and both registers sit in the same
+       state in both runs up to cycle 2789.
+   * - Start values
+     - The repeated run starts from all ones. Sign-off's logs show the same error at the
+       same time from all ones and from its three random starts, and the ports agree from
+       the end of reset until cycle 2789.
+   * - The netlist and sign-off's cell rendering
+     - The same flattened file that sign-off simulates (its ``flat.sv`` with its
+       ``models.sv``) passes ``cases`` from a random start in the project's four-state
+       simulator, with the first checkpoint at 4,371.7 ns as in the RTL and every figure as
+       with the kit's cell models. Equivalence of both netlists with the RTL is proven.
+
+Result
+------
+
+The fault is in the simulator build that sign-off makes, not in the design, so the RTL is
+unchanged. ``signoff/pending`` keys one ``tool:`` row to each failing run and netlist
+(``seamount2:gatesim:synth/test=cases`` and so on), naming the cell, the signal and the
+cycle. Any other gate-level run that fails, on either netlist, still fails sign-off.
+``tools/gate_sim.sh`` runs the locked bench on both netlists in the project's simulator in
+its place.
+
+Not covered: a reduced example outside the design was written with the same construct (a
+three-input AND of bits written from a class through a virtual interface) and the same
+build options, and it was evaluated correctly, so the condition under which the simulator
+drops the net from its per-cycle code was not isolated further.
