@@ -39,6 +39,15 @@ foreach group $pin_groups {
     lassign $group edge low high ports
     set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
 }
+
+# A settings file can keep each group's pins in the order of another layout.
+if {$::env(FLOW_PIN_ORDER) ne ""} {
+    source $::env(FLOW_PIN_ORDER)
+    foreach group $pin_order {
+        lassign $group edge ports
+        set_io_pin_constraint -group -order -pin_names $ports
+    }
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 source [file join [file dirname [info script]] scan_swap.tcl]

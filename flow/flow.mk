@@ -8,6 +8,8 @@ FLOW_ASPECT ?= 1.6
 # Core outline fixed at RTL freeze: the frozen netlist's cells with scan flops (8,470 um2) and
 # macros (8,940 um2) fill 53.0% of it at 1.62:1. Empty, the outline follows each netlist.
 FLOW_CORE ?= 230.364x142.560
+# pin order of each group kept from another layout, where a settings file names one
+FLOW_PIN_ORDER ?=
 FLOW_PLACE_DENSITY ?= 0.70
 FLOW_SEED ?= 1
 FLOW_CTS_MAX_SKEW ?= 50
@@ -37,7 +39,7 @@ FLOW_CI_TARGET = flow-ci
 FLOW_CI_NETLIST = $(FLOW_DIR)/3_scan_stitch.v
 FLOW_CI_DEF = $(FLOW_DIR)/3_scan_stitch.def
 FLOW_CHECK_TARGET = flow-check
-FLOW_SIGNOFF_INPUTS = $(FLOW_ROUTED).def $(FLOW_DIR)/seamount.gds
+FLOW_SIGNOFF_INPUTS = $(FLOW_ROUTED).def $(FLOW_DIR)/seamount.gds $(if $(FLOW_FROZEN_DIGEST),$(FLOW_DIR)/routed.sha256)
 FLOW_BUILD_DIRS = $(FLOW_DIR)
 
 # The routed layout that sign-off, the views, the picture and the own checks read. Where a
@@ -45,7 +47,7 @@ FLOW_BUILD_DIRS = $(FLOW_DIR)
 FLOW_ROUTE_HOLD_MARGIN ?=
 FLOW_ROUTED = $(FLOW_DIR)/$(if $(FLOW_ROUTE_HOLD_MARGIN),8_route_hold,7_route)
 
-export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS FLOW_LANE_FENCES \
+export FLOW_LEFS FLOW_LIBS FLOW_FAST_LIBS FLOW_SDC FLOW_PIN_ORDER FLOW_PLACE_DENSITY FLOW_SEED CLK_PERIOD_PS FLOW_LANE_FENCES \
 	FLOW_CTS_MAX_SKEW FLOW_CTS_ROOT_CELL FLOW_HOLD_MARGIN FLOW_ROUTE_HOLD_MARGIN FLOW_GR_ADJUST_M2 FLOW_GR_ADJUST_M3 FLOW_GR_ADJUST_UPPER FLOW_RCX_RULES
 
 # $(call flow_stage,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one stage in the placer, its log beside the database
@@ -68,7 +70,7 @@ place: $(FLOW_DIR)/placed.def
 
 # stage settings, hashed so that a changed value reruns its stage
 $(FLOW_DIR)/floorplan.settings: FORCE
-	@$(call content_stamp,flow/floorplan.py flow/lefdef.py,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORE) $(FLOW_LEFS))
+	@$(call content_stamp,flow/floorplan.py flow/lefdef.py,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORE) $(FLOW_PIN_ORDER) $(FLOW_LEFS))
 $(FLOW_DIR)/place.settings: FORCE
 	@$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON),$(FLOW_PLACE_DENSITY) $(FLOW_SEED) $(FLOW_LIBS) $(CLK_PERIOD_PS))
 
@@ -79,7 +81,7 @@ $(FLOW_DIR)/floorplan_plan.tcl: $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.settings
 	    --tcl $@ --json $(FLOW_DIR)/floorplan_plan.json | tee $(FLOW_DIR)/floorplan_plan.txt
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl flow/power_grid.tcl \
-		flow/scan_swap.tcl $(FLOW_COMMON)
+		flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_PIN_ORDER)
 	$(call flow_stage,flow/floorplan.tcl,,$@)
 
 # lane fences for global placement, where a settings file asks for them (the derivative's)
@@ -207,6 +209,13 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl flow/tim
 $(FLOW_DIR)/7_route.def: $(FLOW_DIR)/7_route.odb
 	test -s $@
 
+# Once a settings file names the digest of the frozen routed layout, any other layout is refused
+# before sign-off and the GDS read it.
+FLOW_FROZEN_DIGEST ?=
+$(FLOW_DIR)/routed.sha256: $(FLOW_ROUTED).def
+	sha256sum $< | cut -d' ' -f1 > $@
+	test "$$(cat $@)" = "$(FLOW_FROZEN_DIGEST)" || { echo "$< is not the frozen layout $(FLOW_FROZEN_DIGEST)"; rm $@; exit 1; }
+
 # hold repair on the routed database, the derivative's only
 $(FLOW_DIR)/route_hold.settings: FORCE
 	@$(call content_stamp,flow/route_hold.tcl flow/timing_report.tcl $(FLOW_CORNERS),$(FLOW_ROUTE_HOLD_MARGIN) $(FLOW_RCX_RULES) $(CLK_PERIOD_PS))
@@ -229,7 +238,7 @@ $(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/6_groute.odb flow/congestion_pict
 # GDS merge in KLayout; the SRAM views ship no layout and stay empty
 FLOW_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds: $(FLOW_DIR)/seamount.gds
-$(FLOW_DIR)/seamount.gds: $(FLOW_ROUTED).odb flow/gds_merge.py
+$(FLOW_DIR)/seamount.gds: $(FLOW_ROUTED).odb flow/gds_merge.py $(if $(FLOW_FROZEN_DIGEST),$(FLOW_DIR)/routed.sha256)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_ROUTED).def -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(FLOW_LEFS)" \
 	    -rd gds_files="$(FLOW_GDS_CELLS)" -rd allow_empty="fakeram.*" > $(FLOW_DIR)/logs/gds.log 2>&1 \

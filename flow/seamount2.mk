@@ -33,6 +33,10 @@ FLOW_ROUTE_HOLD_MARGIN = 13
 # to: its root buffer gets the largest cell once the tree is balanced.
 FLOW_CTS_ROOT_CELL = BUFx24_ASAP7_75t_L
 
+# The block's pins keep their order along each edge (flow/pin_order.py wrote it from the block's
+# frozen routed layout), so the chip can swap one for the other.
+FLOW_PIN_ORDER = flow/seamount2_pin_order.tcl
+
 # Core outline fixed at the derivative's RTL freeze: its cells with scan flops (13,201 um2) and
 # the macros (8,940 um2) fill 53.0% of it at 1.59:1.
 FLOW_CORE = 257.904x162.000
