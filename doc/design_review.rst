@@ -563,3 +563,87 @@ configurations, constraints and run records looked for faults in the job
        capacitance on M2 to M5. The derivative's routed timing and clock
        check extract with each metal's capacitance scaled to sign-off's.
      - ``runs/rc_compare.rst``
+   * - R-14
+     - Hold was repaired before the wires existed: detailed routing took
+       about 5 ps back, so sign-off read +4.1 ps at FF against the +10 ps
+       floor after some 3,500 hold buffers, on the bid book bank's write
+       data from quote FIFO entry 11.
+     - serious
+     - A stage after detailed routing repairs hold on the scaled extraction
+       to 13 ps and reroutes only the changed nets; the earlier stages aim
+       at the block's 10 ps. Flow and sign-off then agreed within 0.3 ps
+       (+14.7 and +14.4 ps). Hold cells are reported by class: 5,527 on the
+       frozen layout, 2,955 of them on scan inputs. Ordering the chains by
+       clock arrival did not lower the count.
+     - ``runs/seamount2_closure.rst``, the freeze run's hold at FF
+   * - R-15
+     - The derivative's tree was 9 ps later than the block's at SS, while
+       the neighbours are balanced to the block.
+     - moderate
+     - The root buffer takes the largest cell after balancing, which moves
+       every sink by the same 2.9 ps. On one basis (the scaled extraction)
+       the frozen tree is 5.4 ps later than the block's at SS and 5.0 ps at
+       TT and FF, with skew 28.8 ps; the rest follows from 42% more sinks
+       on a larger die. The integration notes give every corner.
+     - ``runs/seamount2_closure.rst``, the clock check at SS, TT and FF
+   * - R-16
+     - A control mutant (the job reciprocal loaded on every cycle) survived
+       the two-lane bench, and the one-lane proof did not cover two lanes.
+     - minor
+     - Proved equivalent with two lanes by two claims and a cover; the
+       self-test injects two differences that fail.
+     - ``make proofs``, ``make proofs-self-test``,
+       ``runs/mutants_two_lanes.rst``
+   * - R-17
+     - The gate-level row claimed a tool fault that no run had shown.
+     - serious
+     - In sign-off's simulation the netlist first leaves the RTL at cycle
+       2789 of ``cases``, where the AND3 ``_113593_`` that decodes the
+       read-back beat from ``upd_data`` reads 0 with all inputs at 1. The
+       compiled model assigns that net only at time zero. Sign-off's own
+       flattened netlist passes the run in the project's simulator. The
+       design is not at fault and the RTL is unchanged.
+     - ``runs/seamount2_gatesim.rst``
+   * - DR-42
+     - A true tool fault would have blocked the freeze and the release,
+       since ``--release`` admits nothing open.
+     - serious
+     - The freeze is declared at the whole run that is PASS, or OPEN only
+       on item-keyed ``tool:`` rows; ``--release`` runs only on a
+       configuration that can pass it, and the README says plainly that the
+       derivative is not signed off otherwise.
+     - the freeze run (``runs/seamount2_closure.rst``)
+   * - DR-43
+     - One pending row over the whole gate-level check would hide a new
+       failure of any run.
+     - serious
+     - One row per failing run and netlist (eight). The stand-in runs the
+       four runs on both netlists from X, from all ones and from a random
+       start, on the hand-off netlist, which holds the same instances as
+       sign-off's final netlist.
+     - the freeze run, ``make signoff-seamount2``
+   * - DR-44
+     - A command-line ``THREADS`` or ``SIGNOFF_JOBS`` overrode the
+       derivative's pins, so one ``make signoff`` could rebuild it at another
+       thread count and sign it off with more jobs than were measured.
+     - serious
+     - ``override`` pins 8 threads and 6 sign-off jobs in
+       ``flow/seamount2.mk``; after the freeze, make refuses any routed DEF
+       of the derivative but the frozen digest.
+     - the release run
+   * - DR-45
+     - The ordered sign-off runs of a release would fill a session.
+     - moderate
+     - One sign-off run of each configuration, with the release bars where
+       they can pass, inside one ``make signoff``; the derivative's flow and
+       the stand-in's runs are timed before the release starts.
+     - the release record
+   * - DR-46
+     - A hold stage after routing would leave the views, the clock check and
+       the picture on the layout without its hold cells, and would change the
+       block's frozen DEF if put into the shared routing script.
+     - serious
+     - The stage is enabled from the derivative's settings only, and its
+       output is the layout that sign-off, the own checks, the views and the
+       picture read. The block's routed DEF kept its digest after the change.
+     - ``runs/seamount2_closure.rst``

@@ -1170,3 +1170,26 @@ fetch unit and the crossbar, and the rest of the east region for
 that the lanes fill their fences to 62% (``flow/lane_fences.py``). The fences
 are removed before repair and legalization, whose new cells then go beside
 their nets.
+
+Clock tree, hold and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's pins keep the block's order along every edge, not only its
+edges, so that the chip can take either. The floorplan places each interface's
+pins as one ordered group, in the order of the block's frozen layout
+(``flow/seamount2_pin_order.tcl``, written by ``flow/pin_order.py``).
+
+Its tree is the block's, with one addition: once the tree is balanced, the
+root buffer of ``clk`` takes the largest buffer cell. Every sink lies behind
+the root, so this moves the whole tree about 3 ps earlier without changing its
+skew, towards the insertion that the neighbours are balanced to. With 42% more
+sinks on a larger die the tree stays about 5 ps later than the block's at
+every corner (``runs/seamount2_closure.rst``).
+
+Hold is repaired to 10 ps after the tree and at global routing, as in the
+block, and once more on the routed database (``flow/route_hold.tcl``), to
+13 ps on the extraction that sign-off agrees with. Detailed routing takes
+about 5 ps from a repair made on global-route wires, and the stage after it
+restores what sign-off's +10 ps floor needs. The stage legalizes its new
+cells with every other cell locked and reroutes only their nets, and its
+output is the layout that sign-off, the views and the own checks read.

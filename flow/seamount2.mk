@@ -37,6 +37,10 @@ FLOW_CTS_ROOT_CELL = BUFx24_ASAP7_75t_L
 # frozen routed layout), so the chip can swap one for the other.
 FLOW_PIN_ORDER = flow/seamount2_pin_order.tcl
 
+# Netlist freeze: the routed layout of the whole sign-off run at commit 7bd20bf (SIGNOFF OPEN only
+# on the item-keyed gate-level rows of signoff/pending). Make refuses any other.
+FLOW_FROZEN_DIGEST = 8168f1d37b7688e9ca83c2ca0c63401472532cad5f763668c101e1a9f8088cdd
+
 # Core outline fixed at the derivative's RTL freeze: its cells with scan flops (13,201 um2) and
 # the macros (8,940 um2) fill 53.0% of it at 1.59:1.
 FLOW_CORE = 257.904x162.000

@@ -71,6 +71,55 @@ read-back beat is seen as a read. ``read_block`` never sets, the stream is not h
 response, and the response falls behind later quote packets, which is the error that the
 four runs report. The bench runs faster for the same reason, hence the 51 cycles.
 
+A third monitor compared the AND3's output with the decode of its own inputs at every
+falling edge, in sign-off's build of the synthesized netlist, for the failing runs and two
+passing ones, from all ones and from a random start (``+verilator+rand+reset+2``). In every
+run the output disagrees with its inputs from the first read-back beat on, whenever a
+read-back beat is at the port, and the same from both starts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 18 22
+
+   * - Run
+     - First cycle
+     - Cycles stale
+     - Cycles run
+     - Bench
+   * - ``cases``
+     - 2,789
+     - 2,820
+     - 44,554
+     - FAIL
+   * - ``random``, seed 1
+     - 5,375
+     - 1,279
+     - 15,134
+     - FAIL
+   * - ``random``, seed 2
+     - 5,630
+     - 906
+     - 14,419
+     - FAIL
+   * - ``conflicts``
+     - 16,096
+     - 1,127
+     - 19,428
+     - FAIL
+   * - ``config``
+     - 286
+     - 4,882
+     - 203,585
+     - PASS
+   * - ``workload``
+     - 12,514
+     - 209
+     - 12,723
+     - PASS
+
+``config`` and ``workload`` pass even so: none of their checks caught a response out of
+order. Why their traffic hides it was not looked into.
+
 The block's synthesized netlist folds the same decode into an ``AND5x1`` (``_068589_``) with
 register outputs among its inputs. That cell is evaluated every cycle, so the block's
 gate-level runs pass. The routed netlist of the derivative keeps ``_113593_`` with the same

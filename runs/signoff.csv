@@ -64,16 +64,16 @@ seamount2,bench_quote_latency_cycles,20
 seamount2,bench_spread_cycles,4
 seamount2,bench_spread_cycles_snapshots,4.444
 seamount2,bench_spread_cycles_updates,14.275
-seamount2,cell_area_um2,14221.4
+seamount2,cell_area_um2,14428.5
 seamount2,core_area_um2,41780.4
 seamount2,die_area_um2,43613.1
 seamount2,excepted_endpoints,560
 seamount2,exceptions,8
-seamount2,hold_slack_ns,0.00408
+seamount2,hold_slack_ns,0.013286
 seamount2,max_delays_ns,1
 seamount2,period_ns,1.149
-seamount2,power_mw,64.5524
-seamount2,setup_slack_ns,0.026812
+seamount2,power_mw,64.5666
+seamount2,setup_slack_ns,0.024084
 seamount2,synth_cells,79518
 seamount2,timed_endpoints,66136
-seamount2,wire_length_um,719687
+seamount2,wire_length_um,722449
