@@ -138,13 +138,17 @@ reset-check:
 
 # Sign-off of the three revisions, each with the project's own checks beside it: scan shift of the
 # routed netlist, clock insertion and skew on the routed wires, SLVT share and utilization, the
-# touched instances and the sequential cells, and once for all the four-state reset check.
+# touched instances and the sequential cells, and once for all the four-state reset check. Then
+# the derivative's build, its sign-off alone and its own checks (make signoff-seamount2).
 # Every step runs even when one before it failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The lines that call make do nothing else, so make -n lists the steps and runs none of them.
 SIGNOFF_FLAGS ?=
-# jobs of each whole run; its memory grows with them
-SIGNOFF_JOBS ?= 4
+# The three revisions are signed off with the release bars, which admit nothing open. The
+# derivative is not: its gate-level rows stay open (signoff/pending).
+SIGNOFF_RELEASE ?= --release
+# jobs of each whole run of the block; its memory grows with them (the derivative pins its own)
+SIGNOFF_JOBS ?= 8
 SIGNOFF_ECO_CONFIG = signoff/seamount_eco.toml
 SIGNOFF_DIRS = -D flow_dir=$(FLOW_DIR) -D synth_dir=$(dir $(FLOW_NETLIST))
 # The reset check is of the RTL, the same for every revision: make signoff runs it once.
@@ -162,6 +166,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base SIGNOFF_RESET= || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_RESET= || failed=1; \
 	$(MAKE) --no-print-directory signoff-950 SIGNOFF_RESET= || failed=1; \
+	$(MAKE) --no-print-directory signoff-seamount2 || failed=1; \
 	test $$failed -eq 0
 
 signoff-base:
@@ -191,15 +196,15 @@ scan-check-950: $(GRADE_FINAL_NETLIST)
 
 signoff-run-base: $(FLOW_SIGNOFF_INPUTS) $(BASE_FINAL_DEF) $(BASE_FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -D base_def=$(BASE_FINAL_DEF) -D base_gds=$(BASE_FINAL_GDS) \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 signoff-run-eco: $(FLOW_SIGNOFF_INPUTS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(ECO_FINAL_DEF) -D eco_gds=$(ECO_FINAL_GDS) \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 signoff-run-950: $(FLOW_SIGNOFF_INPUTS) $(GRADE_FINAL_DEF) $(GRADE_FINAL_GDS)
 	signoff run $(SIGNOFF_950_CONFIG) $(SIGNOFF_DIRS) -D grade_def=$(GRADE_FINAL_DEF) -D grade_gds=$(GRADE_FINAL_GDS) \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 
 # The two-lane derivative: make seamount2-TARGET runs TARGET in its build, and make signoff-seamount2
 # runs its whole sign-off alone and then its own checks (memory: its runs are the largest).
