@@ -68,14 +68,51 @@ scan chains. What differs at the chip level:
 The two-lane derivative
 -----------------------
 
-A derivative, ``seamount2``, is in its first full pass and delivers no views
-yet. For the chip level's planning: it keeps the block's ports, clocks, modes,
-budgets, pin edges and pin order, and its scan chains are split the same way
-(seven ``clk`` chains of 2,248 flops and one ``host_clk`` chain of 152). Its
-die is 262.224 by 166.320 um (43,613 um2 against the block's 34,470), fixed at
-its RTL freeze. Its clock tree reaches the flop and SRAM clock pins later than
-the block's, by these amounts in its first pass (kit's extraction rules, mean
-insertion):
+``seamount2`` is the block with two pricing lanes, for a feed group that one
+lane cannot follow. Its netlist is frozen at commit 7bd20bf and its views are
+built like the block's (``make seamount2-handoff``, in
+``build/seamount2/handoff``). It is not signed off: its whole sign-off is
+open only on sign-off's gate-level simulation, whose fault the README and
+``runs/seamount2_gatesim.rst`` describe. It keeps the block's ports,
+clocks, modes, port budgets, supplies and reset rules, and its 422 pins lie
+on the same edges in the same order as the block's, so either can take the
+same slot of the chip. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block, 870 MHz
+     - Derivative
+   * - Pricing lanes, throughput
+     - 1, one spread every 8 cycles
+     - 2, one spread every 4 cycles
+   * - Update-to-quote latency
+     - 24 cycles
+     - 20 cycles
+   * - Die
+     - 234.684 x 146.880 um (34,470 um2)
+     - 262.224 x 166.320 um (43,613 um2)
+   * - Cells
+     - 55,863 standard cells routed
+     - 90,818 standard cells routed
+   * - Power on the workload, TT
+     - 61.4 mW
+     - 64.6 mW
+   * - Static IR drop, worst rail
+     - 0.63% (4.4 mV)
+     - 0.68% (4.8 mV)
+   * - Supply straps on M7
+     - 22 for each rail at 10.8 um
+     - 24 for each rail at the same pitch
+
+The IR figures are the block's own share of the 3% budget and rest, like the
+power, on the fakeram views and the specification's macro powers, so they
+are estimates.
+
+The derivative's tree reaches the flop and SRAM clock pins about 5 ps later
+than the block's at every corner (kit's extraction rules, mean over 15,748
+pins, with the block's 11,060):
 
 .. list-table::
    :header-rows: 1
@@ -85,21 +122,36 @@ insertion):
      - Block
      - Difference
    * - SS
-     - 277.0 ps
-     - 261.7 ps
-     - +15.3 ps
+     - 267.3 ps, skew 28.9 ps
+     - 261.7 ps, skew 28.8 ps
+     - +5.6 ps
    * - TT
-     - 202.2 ps
-     - 191.7 ps
-     - +10.5 ps
+     - 196.8 ps, skew 23.6 ps
+     - 191.7 ps, skew 20.9 ps
+     - +5.1 ps
    * - FF
-     - 159.5 ps
-     - 151.8 ps
-     - +7.7 ps
+     - 156.8 ps, skew 23.5 ps
+     - 151.8 ps, skew 19.8 ps
+     - +5.0 ps
 
-The neighbors are balanced to the block's insertion, so the derivative's
-closure aims its tree at the block's figures; these notes will give the
-signed-off difference at each corner.
+A neighbour balanced to the block's insertion therefore loses about 6 ps at
+SS on paths into the derivative and gains it on paths out of it. The
+timing models carry the derivative's own arrivals, so a chip-level run on
+its views or its SPEF sees this directly. ``host_clk`` arrives at 76.3 ps
+at SS (block 72.4 ps).
+
+At SS the update inputs have a setup time of up to 220 ps before the edge at
+the ``clk`` pin (block 316 ps), and the quote outputs change up to 650 ps
+after it (block 676 ps), within the same budgets. Hold inside the
+derivative is met at FF by 13.3 ps in its sign-off. The resets need the
+same 8 cycles of their own clock, and ``upd_ready`` rises about 260 cycles
+after ``rst_n``, as in the block.
+
+Scan has the same ports and the same split by clock: seven ``clk`` chains
+of 2,248 flops and one ``host_clk`` chain of 152. Every chain has an even
+number of flops, so each returns its pattern as shifted in. Paths into and
+out of the SRAMs rest on the typical-only fakeram views in both designs, so
+those paths in the timing models, the power and the IR drop are estimates.
 
 Changes since release 1.0
 -------------------------
