@@ -224,9 +224,9 @@ SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_fast = FF
 SIGNOFF_CORNER_typical = TT
 $(eval $(call handoff_views,seamount2,$(FLOW_ROUTED).odb,$(FLOW_DIR)/seamount.gds,$(CLK_PERIOD_PS),$(DERIVATIVE_HANDOFF_DIR)))
-DERIVATIVE_STEPS = signoff-run-derivative reset-check handoff-seamount2 scan-check-derivative cells-check-derivative \
-	route-clock-check-derivative gate-sim-derivative
-.PHONY: signoff-derivative signoff-run-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative \
+DERIVATIVE_STEPS = signoff-run-derivative reset-check handoff-seamount2 pins-check-derivative scan-check-derivative \
+	cells-check-derivative route-clock-check-derivative gate-sim-derivative
+.PHONY: signoff-derivative signoff-run-derivative pins-check-derivative scan-check-derivative cells-check-derivative route-clock-check-derivative \
 	gate-sim-derivative
 
 signoff-derivative:
@@ -236,6 +236,13 @@ signoff-derivative:
 
 signoff-run-derivative: $(FLOW_SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DIRS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The derivative's pins against the block's abstract, which make signoff builds first: the same
+# pins on the same edges in the same order.
+BLOCK_VIEW_LEF = build/eco/handoff_base/seamount.lef
+pins-check-derivative: $(DERIVATIVE_HANDOFF_DIR)/seamount.lef
+	@test -s $(BLOCK_VIEW_LEF) || { echo "no block abstract $(BLOCK_VIEW_LEF): make handoff-base first"; exit 1; }
+	python3 flow/compare_pins.py $(BLOCK_VIEW_LEF) $<
 
 scan-check-derivative: $(DERIVATIVE_HANDOFF_DIR)/seamount.v
 	bash tools/scan_check.sh $< $(FLOW_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_routed

@@ -129,12 +129,35 @@ sign-off command's own checks are not in this list.
        from the model"), and the self-test counts only runs that end in
        BENCH FAIL. A first version counted runs that could not start, and
        passed on a copy whose cell models it had lost; that was mended
-       before the run above
+       before the run above. With the starts of all ones and a random start
+       added (commit 7bd20bf) the self-test runs the four runs from X, and
+       the bench fails all four ("quote packet of spread 20 differs from the
+       model")
    * - Lane fences (``flow/lane_fences.tcl``)
      - The derivative's fence file applied to the one-lane block's
        floorplan database, which lacks most fenced cells
      - The session stops: "lane fence lane0: 22832 of 29168 cells are not
        in the design"
+
+   * - Two-lane proofs (``make proofs-self-test``)
+     - The reciprocal register of the model loaded from the raw table
+       output, at the job pulse and at the rounding register
+     - Both tasks end FAIL, at steps 5 and 13 (`The reciprocal mutant with
+       two lanes <mutants_two_lanes.rst>`_)
+   * - Frozen digest of the derivative (``flow/flow.mk``)
+     - ``make DESIGN=seamount2 FLOW_FROZEN_DIGEST=0000`` on the frozen
+       layout
+     - Make stops: "build/seamount2/flow/8_route_hold.def is not the frozen
+       layout 0000"
+   * - Hold cells by class (``flow/hold_cells.py``)
+     - The block's routed DEF with a name prefix that no cell has
+     - Exit 1: "hold cells: none found"
+   * - Pins against the block's (``flow/compare_pins.py``, ``make
+       seamount2-pins-check-derivative``)
+     - A copy of the derivative's abstract with the names of
+       ``quote_data[17]`` and ``quote_data[18]`` swapped
+     - Exit 1: "east 130 pins against 130: 0 missing, 0 extra, order
+       differs from pin 24", "PINS DIFFER on 1 edges"
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.

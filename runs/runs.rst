@@ -252,6 +252,22 @@ Runs
      - every layout at its release 1.2 digest
      - 0 beyond stock rules in all three
      - as release 1.2
+   * - `Derivative, routed hold stage <seamount2_closure.rst>`_, 1899f5f
+     - GDS and a whole sign-off stopped after its timing checks (the pins were then reordered)
+     - +28.0 ps at 1149 ps (flow), -10.0 ps at 1111 ps (flow)
+     - 0 ps at 1149 ps
+     - +14.4 ps at FF (sign-off), +14.7 ps (flow)
+     - 0 router violations
+     - not run
+     - 4,806 hold cells
+   * - `Derivative, netlist freeze <seamount2_closure.rst>`_, 7bd20bf
+     - GDS, whole sign-off SIGNOFF OPEN (gatesim tool rows only), own checks
+     - +24.1 ps at 1149 ps (sign-off), -16.8 ps at 1111 ps (flow)
+     - 0 ps at 1149 ps
+     - +13.3 ps at FF (sign-off)
+     - 0 router violations
+     - 0 beyond stock rules
+     - 56.3% utilization, 7.8% SLVT, 5,527 hold cells, 25.6 GB peak memory
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
@@ -261,5 +277,9 @@ return their pattern.
 The own checks and the broken inputs that showed each of them failing are
 listed in `Own checks seen to fail <own_checks.rst>`_. The hand-off views of
 the three revisions and their read-back are recorded in `Hand-off views
-<handoff_views.rst>`_, and the one-lane proofs of the two surviving control
-mutants in `Two surviving control mutants <mutants_one_lane.rst>`_.
+<handoff_views.rst>`_, the one-lane proofs of the two surviving control
+mutants in `Two surviving control mutants <mutants_one_lane.rst>`_, the
+two-lane proof of the derivative's survivor in `The reciprocal mutant with two
+lanes <mutants_two_lanes.rst>`_, and the cause of sign-off's gate-level
+failures on the derivative in `Sign-off's gate-level runs of the derivative
+<seamount2_gatesim.rst>`_.

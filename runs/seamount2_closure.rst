@@ -165,7 +165,7 @@ The derivative had the block's pin edges, but the pin placer ordered the pins al
 edge by the derivative's own placement, and none of the six groups kept the block's order.
 ``flow/pin_order.py`` now writes each group's order from the block's frozen routed layout
 (``flow/seamount2_pin_order.tcl``, generated and committed), and the floorplan keeps it with
-``set_io_pin_constraint -group -order``. The views' read-back then gives all 422 pins in the
+``set_io_pin_constraint -group -order``. The views' read-back and ``flow/compare_pins.py`` against the block's abstract then give all 422 pins in the
 block's order on the block's edges. The placement that follows from the new pins cost setup:
 +21.2 ps at 1149 ps in the flow, against +28.0 ps with the placer's pin order. The worst
 paths stay inside the lanes' dividers.
