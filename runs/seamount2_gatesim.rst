@@ -167,6 +167,45 @@ cycle. Any other gate-level run that fails, on either netlist, still fails sign-
 ``tools/gate_sim.sh`` runs the locked bench on both netlists in the project's simulator in
 its place.
 
+The stand-in
+------------
+
+``tools/gate_sim.sh`` runs the four failing runs on the synthesized netlist and on the hand-off
+netlist, which is written from the same routed database as sign-off's final netlist and holds
+the same 90,830 instances by name (90,818 standard cells and 12 macros, compared on the frozen
+layout). Each run goes
+from X in four states and from all ones and a random start in two states, which meets
+sign-off's start of all ones and one of its three random seeds. On the synthesized netlist of
+the frozen derivative, four at a time beside a whole sign-off run of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - From X
+     - From all ones
+     - From a random start
+   * - ``cases``
+     - pass, 11 s
+     - pass, 601 s
+     - pass, 677 s
+   * - ``random``, seed 1
+     - pass, 6 s
+     - pass, 629 s
+     - pass, 625 s
+   * - ``random``, seed 2
+     - pass, 7 s
+     - pass, 543 s
+     - pass, 598 s
+   * - ``conflicts``
+     - pass, 15 s
+     - pass, 351 s
+     - pass, 333 s
+
+The two-state runs are slow in the project's simulator, so the twelve runs of one netlist take
+about 22 minutes four at a time, at up to 7 GB each. The routed netlist's runs were stopped
+here to leave memory to a sign-off run beside them; the release run makes them.
+
 Not covered: a reduced example outside the design was written with the same construct (a
 three-input AND of bits written from a class through a virtual interface) and the same
 build options, and it was evaluated correctly, so the condition under which the simulator
