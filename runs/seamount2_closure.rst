@@ -248,8 +248,8 @@ The netlist freeze is declared at commit 7bd20bf: the routed DEF of that run has
 8168f1d37b7688e9ca83c2ca0c63401472532cad5f763668c101e1a9f8088cdd, and the netlist, floorplan,
 pins and clock tree are frozen from here. ``flow/seamount2.mk`` names the digest, and make
 refuses any other routed layout of the derivative before sign-off and the GDS read it (a wrong
-digest was tried once and stopped the build). A build from an empty folder is not yet shown to
-give the same digest: the release run does that.
+digest was tried once and stopped the build). The release 2.0 run rebuilt it from an empty build
+folder to the same digest (``runs/release_2_0.rst``).
 
 The own checks after the run: the reset check with two lanes, the hand-off views read back
 (422 pins in the block's order on the block's edges, every arc within 1 ps of the routed
