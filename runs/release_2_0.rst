@@ -131,3 +131,65 @@ not signed off.**
 Its own checks passed in the same run: the reset check with two lanes (399 samples), the
 views read back (every pin, every arc within 5 ps), the scan shift of all eight chains,
 SLVT 7.8% and utilization 56.3%, and the clock check.
+
+The gate-level stand-in then ran the four runs that sign-off's gate-level simulation fails, on
+the synthesized and the hand-off netlist, from X, all ones and a random start, four at a time.
+All 24 passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesized: X, ones, random
+     - Hand-off netlist: X, ones, random
+   * - ``cases``
+     - 11 s, 569 s, 587 s
+     - 9 s, 1,321 s, 1,304 s
+   * - ``random``, seed 1
+     - 7 s, 792 s, 580 s
+     - 6 s, 1,128 s, 1,087 s
+   * - ``random``, seed 2
+     - 4 s, 603 s, 610 s
+     - 7 s, 1,089 s, 1,065 s
+   * - ``conflicts``
+     - 5 s, 417 s, 315 s
+     - 6 s, 693 s, 677 s
+
+They took 61 minutes, 22 on the synthesized netlist and 39 on the hand-off netlist, whose
+two-state runs took about 10 GB each. Used memory peaked at 40.3 GB in them, above the 32.2 GB
+of the first half hour; four at a time is the most that the machine holds.
+
+Time
+----
+
+``make signoff`` exited 0 after 4 hours 9 minutes (``git status`` was empty afterwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Expected
+     - Taken
+   * - The three revisions
+     - 95 to 105 minutes
+     - 131 minutes, the first 25 beside other runs
+   * - The derivative's synthesis, flow and GDS
+     - 12 minutes
+     - 5 minutes
+   * - The derivative's whole sign-off
+     - 55 minutes
+     - 55 minutes
+   * - Its own checks before the gate-level runs
+     - 8 minutes
+     - 2 minutes
+   * - The gate-level stand-in
+     - 30 to 45 minutes
+     - 61 minutes
+   * - Total
+     - 3.3 to 3.7 hours
+     - 4.15 hours
+
+Not covered: the release commit lacks the check of the derivative's pins against the block's
+abstract, which main added afterwards (it passed on the same layout before the release); the
+derivative's sign-off is not ``--release``, since its gate-level rows are open; the SRAM
+figures rest on the typical-only fakeram views, as in release 1.2.

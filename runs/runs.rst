@@ -268,6 +268,14 @@ Runs
      - 0 router violations
      - 0 beyond stock rules
      - 56.3% utilization, 7.8% SLVT, 5,527 hold cells, 25.6 GB peak memory
+   * - `Release 2.0 <release_2_0.rst>`_, 252a3a6
+     - one ``make signoff`` from an empty build: PASS on the three revisions with ``--release``, OPEN on the derivative (gate-level tool rows only)
+     - as the freeze runs and release 1.2
+     - 0 ps
+     - as the freeze runs and release 1.2
+     - every layout at its digest, the derivative at 8168f1d3
+     - 0 beyond stock rules in all four
+     - 4.15 hours, 40.3 GB peak memory
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight
