@@ -4,29 +4,20 @@ order along each edge. Supply pins are left out. Exit 1 on any difference."""
 import argparse
 import sys
 
+from lefdef import read_lef
+
 SUPPLIES = ("VDD", "VSS")
 
 
 def read_pins(path):
-    size = None
-    pins = {}
-    name = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "SIZE" and size is None:
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                name = words[1]
-            elif words[0] == "RECT" and name and name not in pins:
-                pins[name] = tuple(float(value) for value in words[1:5])
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    if size is None:
+    masters = read_lef([path])
+    if len(masters) != 1:
+        sys.exit(f"compare pins: {path} holds {len(masters)} macros, not one abstract")
+    master = next(iter(masters.values()))
+    if not master.width:
         sys.exit(f"compare pins: no SIZE in {path}")
-    return size, {pin: box for pin, box in pins.items() if pin not in SUPPLIES}
+    boxes = {pin: tuple(box[1:]) for pin, box in master.pin_boxes.items() if pin not in SUPPLIES}
+    return (master.width, master.height), boxes
 
 
 def edges(size, pins):
