@@ -11,8 +11,8 @@ Revisions
 
 Release 2.0 (commit 252a3a6) keeps the three revisions of release 1.2 and
 adds the two-lane derivative at its netlist freeze, which is not signed off
-(section The two-lane derivative). Three revisions share one outline, pin placement, power grid, clock tree and
-set of scan chains. Release 1.2 adds the 950 MHz speed grade to the two
+(section The two-lane derivative). Three revisions share one outline, pin
+placement, power grid, clock tree and set of scan chains. Release 1.2 adds the 950 MHz speed grade to the two
 revisions of release 1.1 (commit 8d43c73), whose layouts it keeps, and
 ``make signoff`` rebuilds all three from an empty build folder. Release 1.0
 (commit 80b6dda) is superseded; the sections below say what differs at the
