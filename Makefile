@@ -17,7 +17,8 @@ export CLK_PERIOD_PS
 #   FLOW_SIGNOFF_INPUTS  the files that a full sign-off run reads
 #   FLOW_BUILD_DIRS      its build folders, for clean
 # DESIGN=seamount2 builds the two-lane derivative in a folder of its own, with the settings of
-# flow/seamount2.mk; the ECO rounds and their revisions are the block's alone.
+# flow/seamount2.mk. The block's ECO rounds and revisions are in eco/eco.mk, and the derivative's
+# 900 MHz rounds in eco/seamount2.mk.
 DESIGN ?= seamount
 BUILD_DIR ?= build
 ifeq ($(DESIGN),seamount2)
@@ -31,6 +32,8 @@ include tools/tools.mk
 -include flow/flow.mk
 ifeq ($(DESIGN),seamount)
 -include eco/eco.mk
+else
+include eco/seamount2.mk
 endif
 
 RTL_FILES := $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/files.f)
@@ -139,7 +142,8 @@ reset-check:
 # Sign-off of the three revisions, each with the project's own checks beside it: scan shift of the
 # routed netlist, clock insertion and skew on the routed wires, SLVT share and utilization, the
 # touched instances and the sequential cells, and once for all the four-state reset check. Then
-# the derivative's build, its sign-off alone and its own checks (make signoff-seamount2).
+# the derivative's build, its sign-off alone and its own checks (make signoff-seamount2), and
+# the same for its 900 MHz revision (make signoff-seamount2-eco).
 # Every step runs even when one before it failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The lines that call make do nothing else, so make -n lists the steps and runs none of them.
@@ -167,6 +171,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_RESET= || failed=1; \
 	$(MAKE) --no-print-directory signoff-950 SIGNOFF_RESET= || failed=1; \
 	$(MAKE) --no-print-directory signoff-seamount2 || failed=1; \
+	$(MAKE) --no-print-directory signoff-seamount2-eco || failed=1; \
 	test $$failed -eq 0
 
 signoff-base:
@@ -208,9 +213,16 @@ signoff-run-950: $(FLOW_SIGNOFF_INPUTS) $(GRADE_FINAL_DEF) $(GRADE_FINAL_GDS)
 
 # The two-lane derivative: make seamount2-TARGET runs TARGET in its build, and make signoff-seamount2
 # runs its whole sign-off alone and then its own checks (memory: its runs are the largest).
-.PHONY: signoff-seamount2
+# make signoff-seamount2-eco does the same for its 900 MHz revision.
+.PHONY: signoff-seamount2 signoff-seamount2-eco seamount2-eco-handoff
 signoff-seamount2:
 	@$(MAKE) --no-print-directory DESIGN=seamount2 signoff-derivative
+
+signoff-seamount2-eco:
+	@$(MAKE) --no-print-directory DESIGN=seamount2 signoff-dual
+
+seamount2-eco-handoff:
+	@$(MAKE) --no-print-directory DESIGN=seamount2 handoff-eco
 
 seamount2-%:
 	@$(MAKE) --no-print-directory DESIGN=seamount2 $*
@@ -259,7 +271,75 @@ gate-sim-derivative: $(SYNTH_OUT)/seamount.v $(DERIVATIVE_HANDOFF_DIR)/seamount.
 	bash tools/gate_sim.sh $(SYNTH_OUT)/seamount.v $(BUILD_DIR)/gate_sim/synth || failed=1; \
 	bash tools/gate_sim.sh $(DERIVATIVE_HANDOFF_DIR)/seamount.v $(BUILD_DIR)/gate_sim/routed || failed=1; \
 	test $$failed -eq 0
+
+# The 900 MHz revision seamount2-eco: its rounds and their checks, its sign-off alone, its views
+# and own checks. Its synthesized netlist is the derivative's, whose gate-level runs
+# gate-sim-derivative gives, so only the revision's own routed netlist is simulated here.
+SIGNOFF_DUAL_CONFIG = signoff/seamount2_eco.toml
+DUAL_STEPS = dual signoff-run-dual reset-check handoff-eco pins-check-dual scan-check-dual gate-sim-dual
+.PHONY: signoff-dual signoff-run-dual pins-check-dual scan-check-dual gate-sim-dual
+
+signoff-dual:
+	@failed=0; \
+	for step in $(DUAL_STEPS); do $(MAKE) --no-print-directory DESIGN=seamount2 $$step || failed=1; done; \
+	test $$failed -eq 0
+
+signoff-run-dual: $(FLOW_SIGNOFF_INPUTS) $(DUAL_FINAL_DEF) $(DUAL_FINAL_GDS)
+	signoff run $(SIGNOFF_DUAL_CONFIG) $(SIGNOFF_DIRS) -D eco_def=$(DUAL_FINAL_DEF) -D eco_gds=$(DUAL_FINAL_GDS) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+pins-check-dual: $(DUAL_HANDOFF_DIR)/seamount.lef
+	@test -s $(BLOCK_VIEW_LEF) || { echo "no block abstract $(BLOCK_VIEW_LEF): make handoff-base first"; exit 1; }
+	python3 flow/compare_pins.py $(BLOCK_VIEW_LEF) $<
+
+scan-check-dual: $(DUAL_FINAL_NETLIST)
+	bash tools/scan_check.sh $< $(FLOW_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_eco
+
+gate-sim-dual: $(DUAL_FINAL_NETLIST)
+	bash tools/gate_sim.sh $< $(BUILD_DIR)/gate_sim/eco
 endif
+
+# Release of what changed since an earlier release. Every layout is rebuilt to its digest and
+# every configuration's own checks run again; flow/release_compare.py then shows that nothing
+# the earlier configurations' verdicts rest on changed since the earlier release, and only the
+# new revision is signed off, alone, with its stand-in. Where the comparison fails, the earlier
+# configurations need a sign-off run of their own (make signoff-base and the rest) before the
+# release is declared. The stand-in's runs on the derivative's netlists, which are release
+# 2.0's files, are not repeated.
+RELEASE_REFERENCE = 252a3a6
+RELEASE_INPUTS = runs/release_2_0.inputs
+RELEASE_CONFIGS = seamount:signoff/seamount.toml:signoff-run-base \
+	seamount-eco:signoff/seamount_eco.toml:signoff-run-eco \
+	seamount-950:signoff/seamount_950.toml:signoff-run-950 \
+	seamount2:signoff/seamount2.toml:seamount2-signoff-run-derivative
+RELEASE_BLOCK_STEPS = eco-base handoff-base scan-check-base cells-check eco handoff-eco scan-check-eco \
+	eco-950 handoff-950 scan-check-950
+RELEASE_DERIVATIVE_STEPS = handoff-seamount2 pins-check-derivative scan-check-derivative cells-check-derivative \
+	route-clock-check-derivative
+RELEASE_COMPARE = python3 flow/release_compare.py compare --reference $(RELEASE_REFERENCE) \
+	$(addprefix --config ,$(RELEASE_CONFIGS))
+.PHONY: release release-compare release-compare-self-test
+
+release:
+	@failed=0; \
+	$(MAKE) --no-print-directory reset-check || failed=1; \
+	for step in $(RELEASE_BLOCK_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
+	for step in $(RELEASE_DERIVATIVE_STEPS); do $(MAKE) --no-print-directory DESIGN=seamount2 $$step || failed=1; done; \
+	$(MAKE) --no-print-directory release-compare || failed=1; \
+	$(MAKE) --no-print-directory signoff-seamount2-eco || failed=1; \
+	test $$failed -eq 0
+
+release-compare:
+	mkdir -p build/release
+	$(RELEASE_COMPARE) --inputs $(RELEASE_INPUTS) | tee build/release/compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# the comparison fed one input digest that the rebuilt layout cannot match, which must fail it
+release-compare-self-test:
+	mkdir -p build/release
+	awk '!done && $$1 == "input" && $$3 ~ /\.def$$/ {$$4 = "0" substr($$4, 2); done = 1} {print}' $(RELEASE_INPUTS) \
+	    > build/release/changed.inputs
+	! $(RELEASE_COMPARE) --inputs build/release/changed.inputs > build/release/self_test.txt
+	grep DIFFERS build/release/self_test.txt
 
 # CI: each step is timed and all are run, and the target fails if any step failed
 CI_STEPS = ci-model ci-reset ci-signoff ci-flow ci-scan ci-equivalence ci-early ci-floorplan \

@@ -26,18 +26,24 @@ CLASSES = [
 ]
 
 
-def classify(start, end):
+def classify(start, end, by_lane=False):
     text = f"{start} -> {end}"
     for name, pattern in CLASSES:
         if re.search(pattern, text):
-            return name
-    return "other"
+            break
+    else:
+        name = "other"
+    lane = re.search(r"u_lane(\d)\.", end)
+    if by_lane and lane:
+        name = f"{name}, lane {lane.group(1)}"
+    return name
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("dumps", nargs="+", help="setup dumps of eco/grade_dump.tcl")
     parser.add_argument("--below", type=float, default=0.0, help="endpoints with slack under this, ps")
+    parser.add_argument("--by-lane", action="store_true", help="a class of each pricing lane's endpoints")
     options = parser.parse_args()
 
     rows = {}
@@ -56,7 +62,7 @@ def main():
                 name = seen[item["end"]]
                 row = rows[name]
             else:
-                name = classify(item["start"], item["end"])
+                name = classify(item["start"], item["end"], options.by_lane)
                 seen[item["end"]] = name
                 row = rows.setdefault(name, {"count": 0, "worst": 0.0, "tns": 0.0, "cells": set(), "lvt": set()})
                 row["count"] += 1
@@ -71,9 +77,8 @@ def main():
         return 0
 
     print(f"{'class':<32}{'endpoints':>10}{'worst ps':>10}{'tns ps':>10}{'cells':>8}{'lvt':>6}")
-    for name, _ in CLASSES + [("other", "")]:
-        if name not in rows:
-            continue
+    order = [name for name, _ in CLASSES + [("other", "")]]
+    for name in sorted(rows, key=lambda item: (order.index(item.split(",")[0]), item)):
         row = rows[name]
         all_cells |= row["cells"]
         all_lvt |= row["lvt"]
