@@ -325,6 +325,7 @@ release:
 	$(MAKE) --no-print-directory reset-check || failed=1; \
 	for step in $(RELEASE_BLOCK_STEPS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
 	for step in $(RELEASE_DERIVATIVE_STEPS); do $(MAKE) --no-print-directory DESIGN=seamount2 $$step || failed=1; done; \
+	$(MAKE) --no-print-directory release-compare-self-test || failed=1; \
 	$(MAKE) --no-print-directory release-compare || failed=1; \
 	$(MAKE) --no-print-directory signoff-seamount2-eco || failed=1; \
 	test $$failed -eq 0
