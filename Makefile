@@ -304,8 +304,8 @@ endif
 # the earlier configurations' verdicts rest on changed since the earlier release, and only the
 # new revision is signed off, alone, with its stand-in. Where the comparison fails, the earlier
 # configurations need a sign-off run of their own (make signoff-base and the rest) before the
-# release is declared. The stand-in's runs on the derivative's netlists, which are release
-# 2.0's files, are not repeated.
+# release is declared. The new revision's run records its figures in runs/signoff.csv. The
+# stand-in's runs on the derivative's netlists, which are release 2.0's files, are not repeated.
 RELEASE_REFERENCE = 252a3a6
 RELEASE_INPUTS = runs/release_2_0.inputs
 RELEASE_CONFIGS = seamount:signoff/seamount.toml:signoff-run-base \
@@ -327,7 +327,7 @@ release:
 	for step in $(RELEASE_DERIVATIVE_STEPS); do $(MAKE) --no-print-directory DESIGN=seamount2 $$step || failed=1; done; \
 	$(MAKE) --no-print-directory release-compare-self-test || failed=1; \
 	$(MAKE) --no-print-directory release-compare || failed=1; \
-	$(MAKE) --no-print-directory signoff-seamount2-eco || failed=1; \
+	$(MAKE) --no-print-directory signoff-seamount2-eco SIGNOFF_FLAGS=--record || failed=1; \
 	test $$failed -eq 0
 
 release-compare:

@@ -647,3 +647,67 @@ configurations, constraints and run records looked for faults in the job
        output is the layout that sign-off, the own checks, the views and the
        picture read. The block's routed DEF kept its digest after the change.
      - ``runs/seamount2_closure.rst``
+   * - R-18
+     - A fifth configuration and its stand-in do not fit one whole
+       ``make signoff`` in a working day (release 2.0 took 4 h 09 min for
+       four).
+     - serious
+     - The release signs off only what changed and shows by a script that
+       nothing the other four rest on changed (DR-47); ``make signoff`` of all
+       five is given as an estimate from measured parts.
+     - ``runs/release_2_1.rst``
+   * - R-19
+     - The derivative had no 900 MHz revision: its frozen layout misses
+       1111 ps by 13.9 ps in sign-off (16.8 ps in the flow), all in the
+       lanes' dividers.
+     - serious
+     - Two timing ECO rounds on the frozen layout, 145 Vt swaps, give
+       ``seamount2-eco`` +16.7 ps at 1111 ps in sign-off.
+     - ``runs/seamount2_eco_rounds.rst``, the revision's whole sign-off
+   * - R-20
+     - The routed hold stage left 5,527 hold cells, 2,955 of them on scan
+       inputs.
+     - moderate
+     - Frozen with the netlist and listed. The rounds add hold cells only
+       where their own changes need them; ``dual1`` and ``dual2`` added none.
+       A later layout of the derivative orders its chains by clock-tree leaf.
+     - the rounds' hold-cell counts (``runs/seamount2_eco_rounds.rst``)
+   * - R-21
+     - The derivative's tree stays 0.6 ps beyond the 5 ps asked of it.
+     - minor
+     - Listed, with the figure at every corner in the integration notes. The
+       rounds leave the tree as frozen; the clock check after each round
+       shows the freeze's figures.
+     - the clock check after every round
+   * - DR-47
+     - Reusing release 2.0's verdicts on equal layouts, limits and pending
+       rows would miss a change of the make steps or scripts that build what
+       sign-off reads.
+     - serious
+     - ``flow/release_compare.py`` compares ``make -n`` of each earlier
+       configuration's sign-off step in clean copies of both commits, the
+       digests of every input its sign-off read, the sources its
+       configuration names, its pending rows, the lock and the command's
+       version; ``make release`` runs it after the rebuild and after its
+       self-test, which must fail. A difference sends those configurations
+       to a sign-off run of their own.
+     - ``make release-compare-self-test``, ``runs/release_2_1.rst``
+   * - DR-48
+     - The block's round rules would start the derivative's rounds before
+       its hold stage, against the block's digest and budget, in the block's
+       folder and on the kit's extraction.
+     - serious
+     - ``eco/seamount2.mk`` gives the derivative's rounds their own folder,
+       first start (the routed hold stage, checked against 8168f1d3...),
+       union check, budget (2,875), round names and scaled extraction. The
+       block's sign-off steps keep their ``make -n`` output.
+     - ``runs/seamount2_eco_rounds.rst``, ``make release-compare``
+   * - DR-49
+     - A flop swapped to SLVT would drop out of timing and of the tree's
+       figures in sessions that do not read the SLVT flop library.
+     - serious
+     - Every session from the derivative's rounds on, the views and their
+       read-back included, reads the SLVT flop libraries; the frozen stages
+       do not. The clock check fails on any clock-pin count other than the
+       freeze's 15,748 (``clk``) and 152 (``host_clk``).
+     - the clock check after every round, ``runs/own_checks.rst``

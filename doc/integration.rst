@@ -9,7 +9,9 @@ connect, time and test it. The ports and their protocols are in
 Revisions
 ---------
 
-Release 2.0 (commit 252a3a6) keeps the three revisions of release 1.2 and
+Release 2.1 adds the two-lane derivative's 900 MHz revision ``seamount2-eco``
+(section The derivative at 900 MHz) and keeps everything else of release
+2.0. Release 2.0 (commit 252a3a6) keeps the three revisions of release 1.2 and
 adds the two-lane derivative at its netlist freeze, which is not signed off
 (section The two-lane derivative). Three revisions share one outline, pin
 placement, power grid, clock tree and set of scan chains. Release 1.2 adds the 950 MHz speed grade to the two
@@ -154,6 +156,37 @@ of 2,248 flops and one ``host_clk`` chain of 152. Every chain has an even
 number of flops, so each returns its pattern as shifted in. Paths into and
 out of the SRAMs rest on the typical-only fakeram views in both designs, so
 those paths in the timing models, the power and the IR drop are estimates.
+
+The derivative at 900 MHz
+-------------------------
+
+``seamount2-eco`` is the derivative's frozen layout after two timing ECO rounds
+at 1111 ps (``eco/dual1.changes``, ``eco/dual2.changes``), which swapped 145
+cells of the lanes' divider paths from LVT to SLVT, 11 of them flops, and
+touched nothing else. Its views are built like the derivative's
+(``make seamount2-eco-handoff``, in ``build/seamount2/handoff_eco``) and read
+back with the same 422 pins in the same order on the same edges, every arc
+within 1 ps of the routed revision. What differs from the 870 MHz derivative:
+
+- ``clk`` runs at 1111 ps. The port budgets follow the period: ``upd_*``
+  500 ps and ``quote_*`` 444 ps of the mean clock arrival, ``host_*``
+  1000 ps, with the same 34.5 ps setup uncertainty.
+- No swapped cell lies on a port path, so the port timing equals the 870 MHz
+  derivative's: the update inputs need up to 220 ps of setup before the
+  edge at the ``clk`` pin, and the quote outputs change up to 683 ps after
+  it at SS, with derates.
+- The tree, its arrivals and the scan chains are the frozen ones. Insertion
+  and skew on the scaled extraction are 269.4 and 28.8 ps at SS, 198.4 and
+  23.7 ps at TT and 158.0 and 23.4 ps at FF for all 15,748 ``clk`` pins, as
+  at 870 MHz; against the block (261.7, 191.7 and 151.8 ps on the kit's
+  rules) the difference stays the derivative's 5 to 6 ps.
+- Hold inside the revision at FF is +10.4 ps in sign-off, on scan shift paths
+  out of swapped job-bank flops, against +13.3 ps at 870 MHz. As for the
+  block's speed grade, the chip level should time it flat before relying on
+  its views for hold.
+- Power on the workload rises at the shorter period; the figure is in the
+  README's table of targets. Paths through the SRAMs, the power and the IR
+  drop rest on the typical-only fakeram views and are estimates.
 
 Changes since release 1.0
 -------------------------

@@ -181,7 +181,20 @@ dual-next-size: $(DUAL_NEXT_START).odb eco/size_trial.tcl dual-spefs
 	    ECO_EXCLUDE="$(DUAL_EXCLUDE)" ECO_ROUND=$(ECO_NEXT) ECO_OUT=eco/$(ECO_NEXT).changes)
 	grep '^trial' $(DUAL_NEXT_DIR)/size_trial.log
 
-# the freeze layout's wires at SS on the flow's scaled rules, for the flow's side of the start's timing
+# The freeze layout timed as the rounds are, on the flow's scaled extraction, as their baseline:
+# make seamount2-dual-start
+.PHONY: dual-start
+dual-start: $(foreach mode,$(DUAL_MODES),$(foreach corner,slow fast,$(foreach period,$(DUAL_PERIODS),\
+		$(DUAL_DIR)/start/reports/timing_$(mode)_$(corner)_$(period).txt)))
+	cat $^
 $(DUAL_DIR)/start/SS.spef: $(FLOW_ROUTED).odb eco/extract_spef.tcl flow/corner_session.tcl $(FLOW_RCX_RULES)
 	mkdir -p $(@D)
 	$(call dual_session,eco/extract_spef.tcl,$(@D)/extract.log,FLOW_IN=$< FLOW_OUT=$@ FLOW_CORNER_LIBS="$(DUAL_LIBS_slow)")
+$(DUAL_DIR)/start/reports/timing_%.txt: $(DUAL_DIR)/start/SS.spef eco/round_timing.tcl flow/corner_session.tcl \
+		$(DUAL_TIMING) constraints/seamount_func.sdc constraints/seamount_shift.sdc
+	mkdir -p $(@D)
+	$(call dual_session,eco/round_timing.tcl,$(@:.txt=.log),FLOW_IN=$(FLOW_ROUTED).odb \
+	    FLOW_OUT=$@ ECO_SPEF=$< ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	    CLK_PERIOD_PS=$(word 3,$(subst _, ,$*)) SIGNOFF_ROLE=$(word 2,$(subst _, ,$*)) \
+	    SIGNOFF_CORNER=$(SIGNOFF_CORNER_$(word 2,$(subst _, ,$*))) \
+	    FLOW_CORNER_LIBS="$(DUAL_LIBS_$(word 2,$(subst _, ,$*)))")

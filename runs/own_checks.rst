@@ -158,6 +158,27 @@ sign-off command's own checks are not in this list.
        ``quote_data[17]`` and ``quote_data[18]`` swapped
      - Exit 1: "east 130 pins against 130: 0 missing, 0 extra, order
        differs from pin 24", "PINS DIFFER on 1 edges"
+   * - Clock pin count (``flow/check_clock_tree.py --pins``, each round of
+       ``eco/seamount2.mk``)
+     - The freeze layout's arrival report at SS, checked against 15,747
+       ``clk`` pins
+     - Exit 1: "FAIL clk at slow/extracted: 15748 clock pins, not 15747"
+   * - Clock figures beside the freeze's (``flow/check_clock_tree.py
+       --beside``)
+     - A file with no figures in place of the freeze's check
+     - Exit 1: "FAIL /tmp/empty.txt: no figures read"
+   * - First start of the derivative's rounds (``eco/seamount2.mk``)
+     - ``make DESIGN=seamount2 -W build/seamount2/flow/8_route_hold.def
+       build/seamount2/eco/start.sha256 FLOW_FROZEN_DIGEST=0000``
+     - Make stops: "build/seamount2/flow/8_route_hold.def is not the freeze
+       layout 0000 that the rounds start from"; ``make seamount2-dual`` then
+       rebuilt both rounds to their digests
+   * - Release comparison (``flow/release_compare.py``, ``make
+       release-compare-self-test``)
+     - Release 2.0's input list with the first DEF digest changed in one
+       character
+     - Exit 1: "DIFFERS input build/eco/shared1/eco.def: 5c5c32d3f3dc6837, the
+       earlier release read 0c5c32d3f3dc6837", "FAIL: 1 differences"
 
 Not shown failing: the supply part of the CI layout checks, which only sees
 the grid before the cells are in rows.

@@ -276,6 +276,31 @@ Runs
      - every layout at its digest, the derivative at 8168f1d3
      - 0 beyond stock rules in all four
      - 4.15 hours, 40.3 GB peak memory
+   * - `Derivative at 1111 ps, start <seamount2_eco_rounds.rst>`_, 9c58225
+     - sign-off timing (``--only timing``) of the freeze layout at 1111 ps
+     - -13.9 ps at 1111 ps (sign-off), -16.85 ps (flow), 46 and 61 endpoints
+     - -250 ps (sign-off), -383 ps (flow)
+     - +13.3 ps at FF (sign-off), +14.85 ps (flow)
+     - not routed
+     - not run
+     - 7.8% SLVT
+   * - `Derivative round dual1 <seamount2_eco_rounds.rst>`_, 7c555b0
+     - round layout, its checks and GDS
+     - +2.19 ps at 1111 ps (flow), +40.19 ps at 1149 ps
+     - 0 ps
+     - +11.44 ps at FF (flow)
+     - no cell changed outline, not rerouted
+     - not run
+     - 115 Vt swaps, 8.0% SLVT
+   * - `Derivative round dual2 <seamount2_eco_rounds.rst>`_, 7c555b0
+     - round layout, its checks, GDS, views; sign-off ``--only timing`` and
+       ``--only gatesim``
+     - +16.7 ps at 1111 ps (sign-off), +12.06 ps (flow)
+     - 0 ps
+     - +10.4 ps at FF (sign-off), +10.71 ps (flow)
+     - no cell changed outline, not rerouted
+     - gatesim FAIL on the same eight items as the derivative, 16 passed
+     - 145 Vt swaps in all (2,875 allowed), 8.0% SLVT, 5,527 hold cells
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

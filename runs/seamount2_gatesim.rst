@@ -210,3 +210,64 @@ Not covered: a reduced example outside the design was written with the same cons
 three-input AND of bits written from a class through a virtual interface) and the same
 build options, and it was evaluated correctly, so the condition under which the simulator
 drops the net from its per-cycle code was not isolated further.
+
+The 900 MHz revision
+--------------------
+
+A ``--only gatesim`` run of ``seamount2-eco`` on the last round's layout (``dual2``, commit
+7c555b0's change lists, 12.7 minutes with six jobs) failed the same four runs on both
+netlists, from all ones and from each of its three random starts, and passed the other 16
+items:
+
+.. code-block:: text
+
+   FAIL  gatesim      16 of 24 items passed, 762 s
+         fail final/test=cases: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at
+         50084.800 ns (cases): read-back response (target 3 address d, read in cycle 43492, 3
+         cycles after the last commit) came 60 cycles after the read, behind 4 quote packets
+
+The synthesized netlist is the derivative's file byte for byte (digest 45f4868b..., as in
+release 2.0), so its four rows cite the derivative's evidence above. For the final netlist we
+repeated the stale-net monitor: sign-off's own build command for the revision's final
+netlist, with the same options, ``flat.sv`` and ``models.sv``, and one more file that binds a
+monitor to ``seamount``. At every falling edge of ``clk`` it compares the AND3's output net
+(``_113593_`` in sign-off's flattened file) with the AND of its three input nets, and prints
+the first cycle where they differ. The runs start from all ones, as sign-off's ``ones`` runs
+do. No round touched ``_113593_``, ``_086308_`` or any cell on their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Run
+     - First cycle stale
+     - Cycles stale
+     - Cycles run
+     - Bench
+   * - ``cases``
+     - 2,789 (3,207.0 ns)
+     - 2,837
+     - 44,554
+     - FAIL
+   * - ``random``, seed 1
+     - 5,375 (6,181.0 ns)
+     - 1,334
+     - 15,134
+     - FAIL
+   * - ``random``, seed 2
+     - 5,630 (6,475.0 ns)
+     - 914
+     - 14,419
+     - FAIL
+   * - ``conflicts``
+     - 16,096 (18,510.0 ns)
+     - 1,127
+     - 19,428
+     - FAIL
+
+Each first stale cycle is the derivative's, and in each the output reads 0 with all three
+inputs at 1. The revision's eight ``tool:`` rows in ``signoff/pending`` are keyed
+``seamount2-eco:gatesim:ITEM``, one for each item this run showed failing. The stand-in runs
+the four runs on the revision's hand-off netlist from X, all ones and a random start
+(``make signoff-seamount2-eco``); the synthesized netlist's runs are the derivative's, on the
+same file, and are not repeated.
