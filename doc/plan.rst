@@ -1193,26 +1193,3 @@ about 5 ps from a repair made on global-route wires, and the stage after it
 restores what sign-off's +10 ps floor needs. The stage legalizes its new
 cells with every other cell locked and reroutes only their nets, and its
 output is the layout that sign-off, the views and the own checks read.
-
-The derivative at 900 MHz
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``seamount2-eco`` is the derivative's frozen layout after timing ECO rounds at
-1111 ps, under the block's late-change rules (``signoff/seamount2_eco.toml``,
-``make signoff-seamount2-eco``). Its rounds have their own rules in
-``eco/seamount2.mk``: the first starts from the routed hold stage, whose digest
-is checked first, and the budget is 3% of the freeze layout's 95,849
-instances (standard cells, taps and macros, fill left out), 2,875. The block's
-scripts apply and compare each round, and the round's timing reads the
-derivative's scaled extraction. The port budgets follow the period as for the
-block's 900 MHz revision (``upd_*`` 500 ps, ``quote_*`` 444 ps, ``host_*``
-1000 ps).
-
-A Vt swap of a flop keeps its wires but needs the SLVT flop library in every
-session that times it, or its endpoint drops out of timing and its clock pin
-out of the tree's figures. Every session from the rounds on therefore reads
-that library, while the frozen stages keep their lists, and the clock check
-after each round fails unless it counts the freeze's 15,748 ``clk`` and 152
-``host_clk`` pins. The rounds are chosen on sign-off's SPEF of their start,
-as for the speed grade; the starting point and the rounds are in
-``runs/seamount2_eco_rounds.rst``.
