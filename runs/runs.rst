@@ -301,6 +301,16 @@ Runs
      - no cell changed outline, not rerouted
      - gatesim FAIL on the same eight items as the derivative, 16 passed
      - 145 Vt swaps in all (2,875 allowed), 8.0% SLVT, 5,527 hold cells
+   * - `Release 2.1 <release_2_1.rst>`_, 20db684
+     - one ``make release`` from an empty build: every layout at its digest, the comparison with
+       release 2.0 passed, ``seamount2-eco`` whole sign-off SIGNOFF OPEN (gate-level tool rows
+       only), stand-in 12 of 12
+     - +16.65 ps at 1111 ps (``seamount2-eco``, sign-off)
+     - 0 ps
+     - +10.43 ps at FF (sign-off)
+     - ``dual1`` ee4a3e2a..., ``dual2`` 4626f2b0...
+     - 0 beyond stock rules
+     - 2.0 hours, 36.4 GB peak memory; 65.91 mW, IR 0.70%, 56.3% utilization
 
 The scan shift of the stitched netlist, which has no place in the table, is
 recorded in `Scan shift of the stitched netlist <scan_shift.rst>`_: all eight

@@ -149,6 +149,10 @@ hold +10.43 ps at FF in both modes, on the path from ``contracts_q[32]`` (swappe
 3 to 6 ps worse than sign-off on the same endpoints (median -3.0 ps on the dividers, -5.9 ps
 on lane 1's weighted price), so both extractions read more than the +10 ps aimed at.
 
+The revision's whole sign-off, in release 2.1's run (``runs/release_2_1.rst``), gave the same
+figures (+16.65 ps, +10.43 ps) and passed every check but the gate-level one, whose eight
+items are the derivative's ``tool:`` rows.
+
 What stays thin
 ---------------
 

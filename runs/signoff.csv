@@ -77,3 +77,22 @@ seamount2,setup_slack_ns,0.024084
 seamount2,synth_cells,79518
 seamount2,timed_endpoints,66136
 seamount2,wire_length_um,722449
+seamount2-eco,bench_pricing_lanes,2
+seamount2-eco,bench_quote_latency_cycles,20
+seamount2-eco,bench_spread_cycles,4
+seamount2-eco,bench_spread_cycles_snapshots,4.444
+seamount2-eco,bench_spread_cycles_updates,14.275
+seamount2-eco,cell_area_um2,14428.5
+seamount2-eco,core_area_um2,41780.4
+seamount2-eco,die_area_um2,43613.1
+seamount2-eco,eco_touched_pct,0.15128
+seamount2-eco,excepted_endpoints,560
+seamount2-eco,exceptions,8
+seamount2-eco,hold_slack_ns,0.010429
+seamount2-eco,max_delays_ns,1
+seamount2-eco,period_ns,1.111
+seamount2-eco,power_mw,65.9135
+seamount2-eco,setup_slack_ns,0.016652
+seamount2-eco,synth_cells,79518
+seamount2-eco,timed_endpoints,66136
+seamount2-eco,wire_length_um,722449
