@@ -173,8 +173,8 @@ within 1 ps of the routed revision. What differs from the 870 MHz derivative:
   1000 ps, with the same 34.5 ps setup uncertainty.
 - No swapped cell lies on a port path, so the port timing equals the 870 MHz
   derivative's: the update inputs need up to 220 ps of setup before the
-  edge at the ``clk`` pin, and the quote outputs change up to 683 ps after
-  it at SS, with derates.
+  edge at the ``clk`` pin, and the quote outputs change up to 650 ps after
+  it at SS (683 ps with the 5% derate).
 - The tree, its arrivals and the scan chains are the frozen ones. Insertion
   and skew on the scaled extraction are 269.4 and 28.8 ps at SS, 198.4 and
   23.7 ps at TT and 158.0 and 23.4 ps at FF for all 15,748 ``clk`` pins, as

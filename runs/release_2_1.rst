@@ -183,7 +183,9 @@ The eight open items are the eight ``seamount2-eco`` rows of ``signoff/pending``
 ``--only gatesim`` run before the release showed failing. ``--record`` wrote the revision's
 figures into ``runs/signoff.csv``, and the README's table gives them: setup +16.65 ps at
 1111 ps, hold +10.43 ps at FF in both modes, 65.91 mW on the workload, IR drop 0.70% (an
-estimate), 0.15% of instances touched, utilization 56.3%. The release bars were not given,
+estimate), 0.15% of instances touched, utilization 56.3%. These equal the rows that the run
+wrote (``setup_slack_ns`` 0.016652, ``hold_slack_ns`` 0.010429, ``power_mw`` 65.9135,
+``eco_touched_pct`` 0.15128) and the README's figures, rounded to a tenth. The release bars were not given,
 since they admit nothing open. **The revision is not signed off.**
 
 The stand-in then ran the four runs that sign-off's gate-level simulation fails on the
