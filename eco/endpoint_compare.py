@@ -31,8 +31,7 @@ def main():
     parser.add_argument("--below", type=float, default=0.0, help="endpoints under this in either, ps")
     options = parser.parse_args()
 
-    header, paths, _, _ = read_grade_dump(options.dump)
-    window = float(header.get("window", ["20"])[0]) if "window" in header else None
+    _, paths, _, _ = read_grade_dump(options.dump)
     flow = {}
     starts = {}
     for item in paths:

@@ -45,6 +45,14 @@ DUAL_CLOCK_PINS = clk=15748,host_clk=152
 dual_session = $(3) FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(DUAL_LIBS_slow)" FLOW_FAST_LIBS="$(DUAL_LIBS_fast)" \
 	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# $(call dual_timing,DATABASE): the session of a target timing_MODE_CORNER_PERIOD.txt, on the
+# SPEF that is its first prerequisite
+dual_timing = $(call dual_session,eco/round_timing.tcl,$(@:.txt=.log),FLOW_IN=$(1) \
+	FLOW_OUT=$@ ECO_SPEF=$< ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	CLK_PERIOD_PS=$(word 3,$(subst _, ,$*)) SIGNOFF_ROLE=$(word 2,$(subst _, ,$*)) \
+	SIGNOFF_CORNER=$(SIGNOFF_CORNER_$(word 2,$(subst _, ,$*))) \
+	FLOW_CORNER_LIBS="$(DUAL_LIBS_$(word 2,$(subst _, ,$*)))")
+
 # The first start must be the netlist-freeze layout.
 $(DUAL_DIR)/start.sha256: $(FLOW_ROUTED).def
 	mkdir -p $(@D)
@@ -71,11 +79,7 @@ $(DUAL_DIR)/$(1)/seamount.gds: $(DUAL_DIR)/$(1)/eco.def flow/gds_merge.py
 # timing in both modes, setup at SS and hold at FF, on the round's scaled extraction
 $(DUAL_DIR)/$(1)/reports/timing_%.txt: $(DUAL_DIR)/$(1)/eco.spef eco/round_timing.tcl flow/corner_session.tcl \
 		$(DUAL_TIMING) constraints/seamount_func.sdc constraints/seamount_shift.sdc
-	$$(call dual_session,eco/round_timing.tcl,$$(@:.txt=.log),FLOW_IN=$(DUAL_DIR)/$(1)/eco.odb \
-	    FLOW_OUT=$$@ ECO_SPEF=$$< ECO_MODE=$$(word 1,$$(subst _, ,$$*)) ECO_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	    CLK_PERIOD_PS=$$(word 3,$$(subst _, ,$$*)) SIGNOFF_ROLE=$$(word 2,$$(subst _, ,$$*)) \
-	    SIGNOFF_CORNER=$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))) \
-	    FLOW_CORNER_LIBS="$$(DUAL_LIBS_$$(word 2,$$(subst _, ,$$*)))")
+	$$(call dual_timing,$(DUAL_DIR)/$(1)/eco.odb)
 
 # clock insertion and skew at SS, TT and FF, the clock pins counted and set beside the freeze's
 $(DUAL_DIR)/$(1)/reports/clock_%.txt: $(DUAL_DIR)/$(1)/eco.odb flow/check_clock_tree.tcl flow/corner_session.tcl flow/rc.tcl $(FLOW_RCX_RULES)
@@ -193,8 +197,4 @@ $(DUAL_DIR)/start/SS.spef: $(FLOW_ROUTED).odb eco/extract_spef.tcl flow/corner_s
 $(DUAL_DIR)/start/reports/timing_%.txt: $(DUAL_DIR)/start/SS.spef eco/round_timing.tcl flow/corner_session.tcl \
 		$(DUAL_TIMING) constraints/seamount_func.sdc constraints/seamount_shift.sdc
 	mkdir -p $(@D)
-	$(call dual_session,eco/round_timing.tcl,$(@:.txt=.log),FLOW_IN=$(FLOW_ROUTED).odb \
-	    FLOW_OUT=$@ ECO_SPEF=$< ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	    CLK_PERIOD_PS=$(word 3,$(subst _, ,$*)) SIGNOFF_ROLE=$(word 2,$(subst _, ,$*)) \
-	    SIGNOFF_CORNER=$(SIGNOFF_CORNER_$(word 2,$(subst _, ,$*))) \
-	    FLOW_CORNER_LIBS="$(DUAL_LIBS_$(word 2,$(subst _, ,$*)))")
+	$(call dual_timing,$(FLOW_ROUTED).odb)
