@@ -301,6 +301,15 @@ Runs
      - no cell changed outline, not rerouted
      - gatesim FAIL on the same eight items as the derivative, 16 passed
      - 145 Vt swaps in all (2,875 allowed), 8.0% SLVT, 5,527 hold cells
+   * - `Release 2.1, first attempt <release_2_1.rst>`_, eb6c57d
+     - ``make release`` stopped at the comparison with release 2.0 after rebuilding every layout
+       to its digest: ``DIFFERS source doc/plan.rst`` for all four earlier configurations
+     - not reached
+     - not reached
+     - not reached
+     - every layout at its digest
+     - not run
+     - 32 minutes; the plan section was taken out (20db684)
    * - `Release 2.1 <release_2_1.rst>`_, 20db684
      - one ``make release`` from an empty build: every layout at its digest, the comparison with
        release 2.0 passed, ``seamount2-eco`` whole sign-off SIGNOFF OPEN (gate-level tool rows
