@@ -15,7 +15,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM views exist only at the typical corner, so their delays get 10% either way and
-# their setup and hold times 10% more.
+# their setup time 10% more. The hold time stays typical here. Sign-off reads
+# seamount_sram.sdc after this file, which scales it by corner and keeps it typical at FF.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells

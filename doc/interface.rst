@@ -131,12 +131,14 @@ level 0, 1, 2 or 3 also sets pending every spread that the trigger entry of
 ``upd_ready`` is low while ``rst_n`` is asserted, through the table clear that
 follows it (`Resets`_), and whenever the ingress cannot take a beat. Beats are
 processed in stream order. Configuration beats are handled one at a time,
-each after the previous one has finished. A definition commit holds the
-stream for about 55 cycles while the reciprocal is formed. A configuration
-read is answered on the quote stream; the ingress takes no further beat until
-its response has been sent, and no new quote packet starts while the
-response waits to be loaded, so a read that follows a commit can pause the
-quotes for that long.
+each after the previous one has finished, and a definition commit takes about
+55 cycles while the reciprocal is formed. While a configuration beat is
+handled the ingress takes up to two further beats into its queue, none behind
+a read, and then holds ``upd_ready`` low, so a commit holds the stream from
+the third beat behind it. A configuration read is answered on the quote
+stream; the ingress takes no further beat until its response has been sent,
+and no new quote packet starts while the response waits to be loaded, so a
+read that follows a commit can pause the quotes for that long.
 
 Configuration targets
 ---------------------
@@ -181,13 +183,14 @@ Configuration targets
      - read
      - see `Status registers`_
 
-Address bits above the listed width must be zero. A write to a read-only
-target, an access to target 6 to 15 or an address out of range changes
-nothing, is counted as a bad configuration access, and a read of it returns
-data 0 with the error bit set. A write to the trigger table takes effect for
-every book update after it in the stream. Because pricing reads both sides of
-each leg, a spread is kept current only if the trigger entries of both sides of
-each of its legs' instruments list it.
+In the addresses of targets 0, 1 and 4, ``side`` is as in a book update (0
+bid, 1 ask). Address bits above the listed width must be zero. A write to a
+read-only target, an access to target 6 to 15 or an address out of range
+changes nothing, is counted as a bad configuration access, and a read of it
+returns data 0 with the error bit set. A write to the trigger table takes
+effect for every book update after it in the stream. Because pricing reads
+both sides of each leg, a spread is kept current only if the trigger entries
+of both sides of each of its legs' instruments list it.
 
 Entries
 ~~~~~~~
@@ -315,6 +318,11 @@ Status registers
      - ``[63:48]``
      - snapshot requests cancelled because the host was reset
 
+A quote packet is counted at the handshake of its last beat. A snapshot is
+counted as served once the core has loaded its snapshot register, even when a
+host reset then drops the response. A status read returns the counts of one
+cycle between the read's acceptance and its response.
+
 Quote stream
 ------------
 
@@ -371,9 +379,14 @@ quantity all 0. The four beats of a packet are sent back to back when
      - data
 
 Every priced spread gives exactly one quote packet, and its book entries are
-written with the same levels. Quote packets leave in the order in which their
-spreads were dispatched. A read-back response is sent after at most one
-further quote packet.
+written with the same levels. The book writer and the quote port take each
+beat of the output FIFO independently, so a book read or snapshot can show a
+pricing whose packet has not yet left the port (while ``quote_ready`` is low),
+or not yet show one whose packet has left (while a snapshot holds the book
+writes). Quote packets leave in the order in which their spreads were
+dispatched. At most one quote packet starts on the port between the
+acceptance of a configuration read and its response, whether or not
+``quote_ready`` is low.
 
 Pricing
 -------
@@ -474,7 +487,8 @@ Where requests meet on one resource the outcome is fixed as follows.
        spread are never interleaved with a snapshot of that spread, so a
        snapshot holds the four levels of one pricing on each side.
    * - Read-back against pricing
-     - The response waits for at most one quote packet.
+     - At most one quote packet starts between the read's acceptance and its
+       response.
    * - Configuration access against pricing on a table
      - The configuration access takes the table port and pricing waits.
    * - Order of configuration and book updates
@@ -528,7 +542,10 @@ Resets
 ------
 
 Each reset is active low and passes a three-stage synchronizer in its own
-domain. Both clocks must run while either reset is asserted.
+domain. Both clocks must run while either reset is asserted. While neither
+reset is asserted, ``clk`` or ``host_clk`` may stop. The snapshot handshake
+has no time-out, so a transfer waits for the stopped clock and completes when
+it returns.
 
 .. list-table::
    :header-rows: 1
@@ -550,12 +567,18 @@ domain. Both clocks must run while either reset is asserted.
        progress are dropped. The core keeps its tables and books, and
        cancels a request that it had not yet answered.
 
-A port's outputs may still change on the first four edges of its clock
-after its reset pin falls, while the reset passes the synchronizer. From then
-on ``upd_ready``, ``quote_valid`` and ``host_resp_valid`` are low until the
-reset and, for the core, the clear are over. ``upd_ready`` rises about 260
-cycles after ``rst_n`` rises. A core reset also clears the definition staging
-words to zero.
+A port's outputs may still change on the first four edges of its clock after
+its reset pin falls, while the reset passes the synchronizer. The ports still
+take transfers on those edges, and such a beat or request is lost with the
+reset: an update beat taken there is dropped, a configuration read taken there
+is never answered, and a host request taken there is dropped with the host
+side. From then on ``upd_ready``, ``quote_valid`` and ``host_resp_valid`` are
+low until the reset and, for the core, the clear are over. A core reset clears
+the output FIFO and closes the quote port from the first cycle of the
+synchronized reset, so it can cut a quote packet short before its last beat.
+The level field of the next packet's beat 0 marks where that packet starts.
+``upd_ready`` rises about 260 cycles after ``rst_n`` rises. A core reset also
+clears the definition staging words to zero.
 
 While the core is in reset or clearing, the host side sees it through a
 synchronizer, keeps ``host_req_ready`` low and ends an outstanding request

@@ -377,7 +377,7 @@ banks and the quote stream cost the engine time as follows:
    * - Read-back response
      - One beat on the quote stream, sent after at most one further quote
        packet. The read holds the stream and the dispatch until its response
-       is loaded.
+       has been sent.
    * - ``quote_ready`` low
      - The output FIFO fills and the credit check stops dispatch.
 
@@ -702,7 +702,8 @@ clear. Each side also passes its "in reset or clearing" state to the other.
    * - Requested spread
      - host to core
      - 6
-     - Data, held from before the request rises until the transfer ends
+     - Data, loaded on the ``host_clk`` edge that raises the request and held
+       until the transfer ends
    * - Acknowledge level
      - core to host
      - 1
@@ -714,7 +715,8 @@ clear. Each side also passes its "in reset or clearing" state to the other.
    * - Snapshot register
      - core to host
      - 512
-     - Data, loaded before the acknowledge rises, never reset
+     - Data, one slot per level, slots 0 to 2 loaded on earlier ``clk`` edges
+       and slot 3 on the edge that raises the acknowledge, never reset
    * - ``rst_n``, ``host_rst_n``
      - pin to own domain
      - 1 each
@@ -722,12 +724,18 @@ clear. Each side also passes its "in reset or clearing" state to the other.
 
 Every path between the two clocks and from the reset pins has a
 ``set_max_delay -ignore_clock_latency`` of 1000 ps with the hold check cut.
-There is no clock group and no blanket false path. The data registers must be
-loaded at least one source cycle before the level that qualifies them rises,
-and the receiving side reads them no earlier than one of its own periods after
-the level arrives. A data path of at most 1000 ps therefore settles with at
-least 2.6 ns to spare (1111 ps plus 2500 ps, less 1000 ps) in either
-direction.
+There is no clock group and no blanket false path. Each data register is
+loaded on the same edge that raises its qualifying level, or earlier, and the
+receiving side reads it late. The first ``clk`` edge at which the request's
+synchronizer samples it high comes no earlier than the ``host_clk`` edge that
+launched both the request and the spread, and the core loads the spread three
+``clk`` cycles after that edge at the earliest. A spread path of at most
+1000 ps thus settles with at least 3 x 1111 ps less 1000 ps, about 2.3 ns, to
+spare. In the other direction the host reads slot 0 two ``host_clk`` cycles
+after its synchronizer first samples the acknowledge high, and slot 3 five
+cycles after at the earliest. Slot 3 then has at least 5 x 2500 ps less
+1000 ps, 11.5 ns, to spare, and slots 0 to 2, loaded at least one ``clk``
+cycle before the acknowledge, more than 5 ns.
 
 ECO revisions
 ~~~~~~~~~~~~~
