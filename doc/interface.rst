@@ -183,8 +183,8 @@ Configuration targets
      - read
      - see `Status registers`_
 
-In the addresses of targets 0, 1 and 4, ``side`` is as in a book update (0
-bid, 1 ask). Address bits above the listed width must be zero. A write to a
+In the addresses of targets 0, 1 and 4, ``side`` is as in a book update
+(0 bid, 1 ask). Address bits above the listed width must be zero. A write to a
 read-only target, an access to target 6 to 15 or an address out of range
 changes nothing, is counted as a bad configuration access, and a read of it
 returns data 0 with the error bit set. A write to the trigger table takes
